@@ -87,3 +87,9 @@ min = 1000
 [[goal]]
 figure = "bench_w_beats_per_kcycle"
 min = 750
+
+# Outline fixed at RTL freeze: a 1.6 : 1 core at 53 % utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 57366
+max = 57367
