@@ -480,16 +480,36 @@ netlist synthesized at RTL freeze.
 Clock tree
 ~~~~~~~~~~
 
-The core tree's root is at the south-west corner. A trunk with a
-double-width rule and SLVT BUFx16f repeaters about every 150 um runs along
-the south band, with a tap at the foot of each bank channel, and was planned
-to take 150 ps of the 350 ps insertion budget at SS. Every clock gate with
+The core tree's root is at the south-west corner. A trunk of SLVT
+BUFx16f repeaters, at most 130 um apart and the last one at the trunk's
+end, runs along the south band and drives a tap at the foot of each bank
+channel, and was planned to take 150 ps of the 350 ps insertion budget at
+SS. Its
+nets have a double-spacing rule at the minimum width, because the deck
+forbids even multiples of the minimum width and wants every via exactly as
+wide as its wire, and the global router keeps them and every other non-leaf
+clock net on M6 and M7. Every clock gate with
 more than 160 registers is cloned so that each copy clocks one compact
-group, and the gates and tree buffers below the taps are SLVT. The farthest leaf, at the top of the east
+group, and each gate hangs on its nearest tap. Each tap drives hand-placed
+BUFx24 drivers, one at the centre of every six gates and one for the tap's
+ungated registers, and the tree builder only builds the trees below the
+gates and those drivers, with no dummy loads. A branch that ends early gets
+BUFx24 delay buffers in front of its gate or driver, one for every 22 ps
+short of the latest branch at SS. The gates and tree buffers below the taps
+are SLVT. The farthest leaf, at the top of the east
 channel, is about 380 um from the root. Macro clock pins hang on the same leaf
 nets as their slice's flops. Every macro input needs 50 ps of hold at every
 corner; a macro may be clocked up to 50 ps early, inside the 80 ps skew limit,
 to save hold buffers.
+
+Insertion and skew are measured on the routed block with the sign-off
+extraction, at SS, TT and FF and in both modes, on every register clock pin
+and macro clock pin of ``core_clk``. A pin's arrival is that of the first
+transition after the port's rising edge, as the timer reads it with the
+constraints' 5 % late derate on cells and nets. Insertion is the latest of
+those arrivals, and skew is the latest minus the earliest. The limits of
+350 ps and 80 ps hold at every corner and mode. ``fabric_clk`` is measured
+the same way against the same limits.
 
 Budgets
 -------
@@ -506,5 +526,164 @@ SRAM                       clock to output 218 ps, setup 50 ps, typical
                            view only, derated 10 % (estimates)
 IR drop                    2.5 % per rail, 3 mW per bank macro, 2 mW for
                            the queue macro
-cells                      about 50,000 as placed, SLVT at most 32 %
+cells                      about 110,000 synthesized and 128,000 routed,
+                           SLVT at most 32 % of instances (section Size)
 =========================  ==============================================
+
+Size
+~~~~
+
+The requirements estimated about 50,000 cells. That was an estimate
+made before any RTL, and trial synthesis with eight testers shows that the
+architecture needs more than twice as many. The planned size is therefore
+corrected to what the units need, with no cell added to reach a size and
+none removed that serves the function:
+
+==============================  ==============  ========  =====================
+stage                           planned         measured  run
+==============================  ==============  ========  =====================
+synthesized                     about 110,000   110,194   ``signoff_second``
+after placement                 about 120,000   119,521   ``place_stitched``
+after the clock tree            about 127,000   127,429   ``cts_slvt``
+routed, after the post-route    about 128,000   128,241   ``eco_first``
+ECO
+scan flops                      about 16,200    16,234    ``eco_first``
+==============================  ==============  ========  =====================
+
+Each unit was synthesized alone (Yosys, ASAP7 LVT at SS), as recorded in the
+run record Cell count and the tester count:
+
+=====================  ===========  ============  ==========================================
+unit                   cells        flops         what holds them
+=====================  ===========  ============  ==========================================
+prim_setup             35,960       2,290         clipped-range search: six products and
+                                                  36 division steps, four stages
+tile_walker            12,137       633           group stepping and edge tests at the
+                                                  reject corners
+tile_tester x 8        8,584        104           three edge functions per tile
+hit_crossbar           1,740        137           rotation to the bank lanes
+bank_slice x 8         37,632       6,952         two tail registers and an 8-hit FIFO
+                                                  per bank, merge and forwarding loop
+flush_arbiter          9,368        3,626         eight flush FIFOs of 128-bit beats and
+                                                  the merge tree
+prim_queue             3,759        923           staging word and queue control
+axi_writer             2,925        587           AW and W registers, response count
+block_allocator        1,631        467           bump pointer, spares, header beats
+frame_ctrl             1,003        275           frame sequence
+registers, crossings   about 2,350  about 570     AHB registers and clock-domain crossings
+total                  117,089      16,564
+=====================  ===========  ============  ==========================================
+
+The setup stage, the banks' tail registers and hit FIFOs, and the flush
+FIFOs hold about 83,000 of the cells, and with them most of the difference
+from 50,000. Synthesized flat, the top shares logic across unit boundaries
+and comes to about 110,000. Placement adds repair buffers and tie cells, the
+clock tree its buffers and cloned gates, and hold repair and the post-route
+ECO the rest.
+
+``TESTERS`` stays at 8. Four testers would save about 5,000 cells, still far
+from 50,000, and they lose the append rate. The same record shows it on
+bench runs with the top's default set to 4:
+
+=====================================  ==========  ==========
+appends per 1,000 cycles               8 testers   4 testers
+=====================================  ==========  ==========
+workload                               3,000       3,000
+64 px sprite stack                     3,284       2,000
+5 x 3 tile sprite stack                3,550       2,200
+quad mesh                              3,464       2,285
+long slivers (reported only)           1,933       1,514
+=====================================  ==========  ==========
+
+The sprite and mesh runs fall below three appends a cycle with four testers,
+so eight is the only count that keeps the append rate. The outline is sized
+from the scan-swapped netlist of this size (section Floorplan).
+
+Parasitic estimates and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree and global routing time their wires with R and C
+per micron, because there is no extraction before the detailed route. We fit
+those values to the sign-off extraction of this block's own routed nets. The
+correlation script (``flow/lib/correlate.py``) measures each routed net's
+length on every layer and its via count, and fits one R and one C per layer to
+the extracted totals of every net over 50 um that is routed on the default
+rules. The fit minimizes the relative error with Huber weights and takes the
+kit's via resistance as given. It writes the values as a generated file
+(``flow/binner/parasitics.tcl``), which every pre-route stage reads in place
+of the kit's values.
+
+Before global routing a net has no layers yet, so one signal value and one
+clock value stand in for them. The signal value is the mean of the layer
+values weighted by the routed length of the signal nets over 50 um. The
+clock tree above the leaf buffers routes on M6 and M7, so the clock value is
+the mean of those two layers, weighted by the share of horizontal and
+vertical wire in the routed tree. Leaf clock nets route with the signals.
+
+Each net's error is its estimated R or C against the extracted one. The
+median must be within 10 % and the 90th percentile within 20 %, both on the
+nets that the values were fitted to and on a held-back half. For the second
+test the nets are split into alternate halves in database order, each half is
+fitted alone and judged on the other, and the worse figure counts. The values
+that the stages used must meet the same limits. From run signoff_second
+(3,722 nets):
+
+=======  ===========  ==========  ==========  ==========
+layer    R kohm/um    C fF/um     kit R       kit C
+=======  ===========  ==========  ==========  ==========
+M2       0.03164      0.1564      0.04623     0.1845
+M3       0.03161      0.1471      0.03633     0.1540
+M4       0.01808      0.1718      0.02031     0.1894
+M5       0.01908      0.1478      0.01930     0.1716
+M6       0.01196      0.1637      0.01186     0.1761
+M7       0.01258      0.1640      0.01253     0.1470
+signal   0.02189      0.1595      0.03232     0.1733
+clock    0.01229      0.1639      0.01930     0.1716
+=======  ===========  ==========  ==========  ==========
+
+M1, M8 and M9 carry too little signal wire to fit and keep the kit's values.
+M7 carries 0.6 % of the wire, so its fit is weak, and the clock value rests
+on it for the vertical half.
+
+The fitted R is within 0.2 % at the median and 0.7 % at the 90th percentile.
+The fitted C is within 8.3 % at the median but 23.7 % at the 90th percentile,
+the same on the held-back half, so C misses its limit. The tail is set by
+the neighbours of a net and not by its layer or length. A net with few
+neighbours (less than 40 % of its extracted C is coupling) is estimated
+27 % high at the median, and a net packed between others (over 70 % coupling)
+16 % low. Dense nets run within 3 um of the bank macros' pin edges and in the
+channels, and sparse ones run over the macros and in the south band. A value
+per micron cannot see the neighbours, and no per-layer fit we tried (with via,
+pin count, macro proximity or region terms) brought the 90th percentile below
+21 %, so the C tail stays a miss.
+
+A stage's margin is the amount by which its setup slack may exceed the
+extracted slack. We take the 1,000 endpoints with the worst extracted slack at
+SS, time each stage's database at SS with the fitted values and the same
+constraints, and set the margin to the 95th percentile of the stage slack
+minus the extracted slack, rounded up to 5 ps. Slack minus the margin is then
+not above the extracted slack for 95 % of those endpoints. The stage
+databases of run signoff_second, timed again with the fitted values, give:
+
+==============  ==============  ==============  ========  ========
+stage           95th pct, kit   95th pct, fit   margin    covered
+==============  ==============  ==============  ========  ========
+placement       129.4 ps        142.2 ps        145 ps    96.0 %
+clock tree      76.4 ps         104.0 ps        105 ps    95.0 %
+global route    28.0 ps         66.5 ps         70 ps     95.4 %
+==============  ==============  ==============  ========  ========
+
+The fitted wires are lighter than the kit's, so every stage's slack rises by
+19 to 26 ps at the median and the margins grow by the same amount. The
+global route's gap is now centred (4.4 ps at the median), and its margin
+covers the spread that extraction and the post-route ECO add.
+
+The clock tree and the global route repair setup to their margins
+(``repair_margin`` in ``flow/binner/margins.tcl``). Placement repairs to
+45 ps only, the median gap between its slack and the global route's. The rest
+of its margin is the clock skew that ideal clocks do not show, and the tree
+repair sees it. A 145 ps target at placement would spend area on paths that
+the tree does not slow.
+
+The margins come from databases whose clock trunk was on M4 and M5. They are
+measured again on the first full run with the tree on M6 and M7.

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set trunk_pitch 150.0
+set trunk_pitch 130.0
 set clock_gate_sinks 160
 lassign [site_size $tech(site)] site_width row_height
 
@@ -53,12 +53,13 @@ set clock_trunk_buffers {}
 
 # Root and repeaters
 # The trunk runs east along the bottom row, under the queue macro, and then north to the foot of the
-# channels. Repeaters stand at equal steps of at most trunk_pitch along that path.
+# channels. Repeaters stand at equal steps of at most trunk_pitch along that path, the last one at its end,
+# because a repeater short of the end would also drive the whole row of taps, 110 um either way.
 set centre_x [expr {([lindex $taps 0] + [lindex $taps end]) / 2}]
 set path_length [expr {abs($centre_x - $root_x) + ($trunk_y - $band_y)}]
 set steps [expr {int(ceil($path_length / $trunk_pitch))}]
 set net [clock_buffer clock_root $root_x $band_y $root_net]
-for {set step 1} {$step < $steps} {incr step} {
+for {set step 1} {$step <= $steps} {incr step} {
   set distance [expr {$step * $path_length / $steps}]
   if {$distance <= abs($centre_x - $root_x)} {
     set x [expr {$root_x + $distance}]
@@ -70,33 +71,17 @@ for {set step 1} {$step < $steps} {incr step} {
   set net [clock_buffer clock_repeater$step $x $y $net]
 }
 
-# Branches and taps
-# The taps are split in halves around the trunk's end, so every tap sits the same wire length from the root.
-proc clock_branch {taps net level} {
-  global trunk_y
-  if {[llength $taps] == 1} {
-    set index [lsearch -real $::taps [lindex $taps 0]]
-    return [list [clock_buffer clock_tap$index [lindex $taps 0] $trunk_y $net]]
-  }
-  set half [expr {[llength $taps] / 2}]
-  set nets {}
-  foreach part [list [lrange $taps 0 $half-1] [lrange $taps $half end]] {
-    if {[llength $part] == 1} {
-      lappend nets {*}[clock_branch $part $net [expr {$level + 1}]]
-      continue
-    }
-    set x [expr {([lindex $part 0] + [lindex $part end]) / 2}]
-    set branch [clock_buffer clock_branch${level}_[incr ::clock_branches] $x $trunk_y $net]
-    lappend nets {*}[clock_branch $part $branch [expr {$level + 1}]]
-  }
-  return $nets
+# Taps
+# The last repeater drives the four taps straight along the band. A level of branch buffers between them
+# cost 21 ps of insertion at SS on estimates, and the taps are balanced below them anyway.
+set clock_tap_nets {}
+foreach tap $taps {
+  lappend clock_tap_nets [clock_buffer clock_tap[llength $clock_tap_nets] $tap $trunk_y $net]
 }
-set clock_branches 0
-set clock_tap_nets [clock_branch $taps $net 0]
 
 # Sinks to the nearest tap
-foreach iterm $sinks {
-  set inst [$iterm getInst]
+proc nearest_tap_net {inst} {
+  global taps trunk_y clock_tap_nets
   lassign [$inst getLocation] x y
   set best 0
   set best_distance Inf
@@ -107,8 +92,12 @@ foreach iterm $sinks {
       set best $index
     }
   }
+  return [lindex $clock_tap_nets $best]
+}
+foreach iterm $sinks {
+  set tap_net [nearest_tap_net [$iterm getInst]]
   $iterm disconnect
-  $iterm connect [lindex $clock_tap_nets $best]
+  $iterm connect $tap_net
 }
 set clock_trunk_nets [list $root_net]
 foreach inst $clock_trunk_buffers {

@@ -28,8 +28,14 @@ set stack_columns 2
 set macro_stack_columns 4
 set stack_cut_pitch 0.114
 
+# Routing layers
+# The global router keeps non-leaf clock nets (the trunk and the trees above the leaf buffers) on M6 and M7,
+# whose resistance is about 60 % of M4's and M5's. Leaf nets route with the signals.
+set tech(clock_layers) {M6 M7}
+
 # Placement
 set buffer_gain 4.0
+set max_fanout 40
 set slvt_limit_pct 32
 set place_density 0.62
 set place_pad_left 0

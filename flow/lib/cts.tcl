@@ -5,6 +5,7 @@ source $::env(BLOCK_DIR)/setup.tcl
 
 open_stage $::env(RESULTS_DIR)/3_place.odb
 read_constraints $::env(SDC_FILE)
+set_repair_limits
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 set block [ord::get_db_block]
 
@@ -40,15 +41,15 @@ foreach inst $clock_trunk_buffers {
   $inst setPlacementStatus FIRM
 }
 
-# Trunk wires at double width and spacing
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Trunk wires at double spacing
+# The width stays at the minimum, because the deck allows no even multiple of it on M4 to M7 and wants every via
+# exactly as wide as its wire.
+create_ndr -name clock_trunk -spacing {*2}
 foreach net $clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Leaf trees
-# The tree builder finds the clocks from their ports. Trunk nets are marked special while it runs, so that
-# it skips them and builds a tree under each tap, with the clock gates' trees balanced against their parent.
 # The wrappers use the kit's ICGx1, which is weak for the root of a tree of hundreds of flops, so every clock
 # gate is upsized to x4 first. Gates and tree buffers are SLVT, which takes about 70 ps off the insertion
 # delay at SS for a thousand cells or so, well inside the SLVT share.
@@ -60,17 +61,83 @@ foreach inst [$block getInsts] {
 }
 source $::env(FLOW_LIB)/clock_gates.tcl
 split_clock_gates ICGx4_ASAP7_75t_SL $clock_gate_sinks
-detailed_placement
-foreach net $clock_trunk_nets {
-  $net setSpecial
+
+# Clock gates on the nearest tap
+# A clone stands at the centre of its own registers, often a channel away from the gate it was copied from.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clk [$inst findITerm CLK]
+    if {[lsearch -exact $clock_tap_nets [$clk getNet]] >= 0} {
+      set tap_net [nearest_tap_net $inst]
+      $clk disconnect
+      $clk connect $tap_net
+    }
+  }
 }
+
+# Gate drivers
+# Left to itself, the tree builder puts a tree three buffers deep above the gates of each tap and pads every
+# other branch to it with delay buffers. Instead each tap drives hand-placed buffers, one at the centre of
+# every six gates and one for the tap's ungated registers, and trees are built only below those and below
+# the gates.
+set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+proc clock_driver {name loads input_net} {
+  global block driver_master
+  set inst [odb::dbInst_create $block $driver_master $name]
+  $inst setLocation {*}[clock_gate_centre $loads]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block "${name}_out"]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  return $output_net
+}
+set tree_roots [list fabric_clk]
+foreach tap_net $clock_tap_nets {
+  set gate_pins {}
+  set register_pins {}
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } else {
+      lappend register_pins $iterm
+    }
+  }
+  set tap [string map {_out ""} [$tap_net getName]]
+  set index 0
+  foreach group [clock_gate_groups $gate_pins 6] {
+    clock_driver ${tap}_gates$index $group $tap_net
+    incr index
+  }
+  if {[llength $register_pins]} {
+    lappend tree_roots [[clock_driver ${tap}_registers $register_pins $tap_net] getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {[llength [$gclk getITerms]] > 1} {
+      lappend tree_roots [$gclk getName]
+    }
+  }
+}
+detailed_placement
+
+# Trees below the gates and register drivers
+# -clk_nets takes one plain string of names. A Tcl list would brace the escaped bus names, which then match
+# no net (CTS-0056).
 set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 repair_clock_inverters
-clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
-foreach net $clock_trunk_nets {
-  $net clearSpecial
-}
+clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
+  -dont_use_dummy_load
 
 # Macro clock pins on the nearest leaf net of their own gate
 # The gate may have been cloned, so the leaves under every copy are candidates.
@@ -121,6 +188,71 @@ foreach entry $macro_clocks {
 # Clocks become propagated and the port delays count from the mean arrival at the registers.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+set_repair_limits
+estimate_parasitics -placement
+
+# Branch balancing
+# Nothing balances the trees below the gates and register drivers against each other. Every branch that ends
+# early gets BUFx24 delay buffers in front of its gate or register driver, one for each 22 ps, which is what
+# one adds at SS, leaving up to 8 ps. With all corners loaded, the arrivals read are the slow corner's.
+proc clock_branch_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[[$inst getMaster] getName] in $::tree_buffers} {
+      # The tree builder's dummy loads are buffers with nothing on their output.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[clock_branch_sinks $output]
+      }
+    } else {
+      lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[string match clock_tap*_registers [$inst getName]]} {
+    set input [$inst findITerm A]
+    set output [[$inst findITerm Y] getNet]
+  } else {
+    continue
+  }
+  set latest -Inf
+  foreach pin [clock_branch_sinks $output] {
+    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  if {$latest > -Inf} {
+    lappend branches [list $inst $input $latest]
+  }
+}
+set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2}]]
+set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set pads 0
+foreach branch $branches {
+  lassign $branch inst input latest
+  set net [$input getNet]
+  for {set step 0} {$step < int(($target - $latest - 8) / 22)} {incr step} {
+    set pad [odb::dbInst_create $block $delay_master clock_pad[incr pads]]
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_pad${pads}_out]
+    $net setSigType CLOCK
+    [$pad findITerm Y] connect $net
+  }
+  $input disconnect
+  $input connect $net
+}
+puts [format "clock: %d branches balanced to %.1f ps with %d delay buffers" [llength $branches] $target $pads]
+detailed_placement
 estimate_parasitics -placement
 utl::teeFileBegin $::env(REPORTS)/4_clock_tree.rpt
 report_clock_skew -setup
