@@ -1,8 +1,12 @@
 # Binner post-route ECO settings
 
-# Hold is repaired on extracted wires, so the margin only covers the rerouting of the repaired nets. A 4 ps
-# margin fell to 1.3 ps after rerouting on the small test design.
+# Hold is repaired on extracted wires, so the margin only covers the rerouting of the repaired nets.
 set eco_hold_margin 8
+
+# Slew and capacitance are repaired to 10 % under the limits. The repair judges them on its own wire estimates,
+# and without a margin it left 33 pins between 320 and 342 ps at SS on the extracted block.
+set eco_slew_margin 10
+set eco_cap_margin 10
 
 # Clock-pin slew is mended from 5 ps under the sign-off limit at TT, with the clock tree's own buffers.
 set eco_clock_pin_limit 60

@@ -28,13 +28,20 @@ proc apply_dont_use {{stage all}} {
   set_dont_use $tech(dont_use,$stage)
 }
 
+# Wire estimates
+# The block's values fitted to its extracted nets replace the kit's when the block has them. Vias keep the
+# kit's resistance, which the fit takes as given.
 proc set_parasitic_estimates {} {
   global tech
-  foreach {layer resistance capacitance} $tech(layer_rc) {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-  }
   foreach {via resistance} $tech(via_rc) {
     set_layer_rc -via $via -resistance $resistance
+  }
+  if {[info exists ::env(BLOCK_DIR)] && [file exists $::env(BLOCK_DIR)/parasitics.tcl]} {
+    source $::env(BLOCK_DIR)/parasitics.tcl
+    return
+  }
+  foreach {layer resistance capacitance} $tech(layer_rc) {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
   set_wire_rc -signal -resistance [lindex $tech(signal_wire_rc) 0] -capacitance [lindex $tech(signal_wire_rc) 1]
   set_wire_rc -clock -layer $tech(clock_wire_layer)
@@ -74,6 +81,13 @@ proc read_constraints {sdc} {
   if {[llength $unmatched] > 0} {
     fail "[llength $unmatched] constraints in $sdc match nothing:\n[join $unmatched \n]"
   }
+}
+
+# Fanout limit of the repairs
+# The sign-off constraints set none, so a repair left alone can hang 90 pins on one buffer over a long wire.
+# The limit is the flow's only and stays out of the written constraints.
+proc set_repair_limits {} {
+  set_max_fanout $::max_fanout [current_design]
 }
 
 # Unconstrained endpoints, unclocked registers, clocks on one register, loops and generated clocks

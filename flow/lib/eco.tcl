@@ -8,6 +8,7 @@ source $::env(BLOCK_DIR)/eco.tcl
 open_stage $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+set_repair_limits
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 set block [ord::get_db_block]
 set eco $::env(RESULTS_DIR)/5_3_eco
@@ -133,7 +134,7 @@ remove_fillers
 global_route -start_incremental
 
 # Data slew and capacitance
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Clock pin slew
 # A leaf driver that gives a register clock pin more than the target at TT is first sized up along the tree's

@@ -6,6 +6,7 @@ source $::env(BLOCK_DIR)/setup.tcl
 open_stage $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+set_repair_limits
 set signal_layers [join $tech(signal_layers) -]
 set_routing_layers -signal $signal_layers -clock [join $tech(clock_layers) -]
 

@@ -5,6 +5,7 @@ source $::env(BLOCK_DIR)/setup.tcl
 
 open_stage $::env(RESULTS_DIR)/2_floorplan.odb place
 read_constraints $::env(SDC_FILE)
+set_repair_limits
 
 # Routing layers, kept in the database for the estimates and every later stage
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
