@@ -1,6 +1,7 @@
 # Congestion estimate of the placed block by global routing
 
 source $::env(FLOW_LIB)/common.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 
 open_stage $::env(RESULTS_DIR)/3_place.odb
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]

@@ -20,6 +20,9 @@ COVERED_FRACTION = 0.95
 # a handful of short stretches would let its fitted value swing freely.
 MIN_LAYER_SHARE = 0.005
 
+NEAR_MACRO_UM = 3.0
+COUPLING_BINS = (0.0, 0.4, 0.55, 0.7, 1.01)
+
 STAGES = (
     ("place", "3_place.odb", 0, "-placement"),
     ("cts", "4_cts.odb", 1, "-placement"),
@@ -58,6 +61,7 @@ set scene [sta::cmd_scene]
 foreach layer [[ord::get_db_tech] getLayers] {{
   if {{[$layer getType] eq "ROUTING"}} {{
     puts $out "layer [$layer getName] [est::layer_resistance $layer $scene] [est::layer_capacitance $layer $scene]"
+    puts $out "direction [$layer getName] [$layer getDirection]"
   }}
 }}
 foreach {{via resistance}} $tech(via_rc) {{
@@ -71,7 +75,10 @@ file rename -force {out}.tmp {out}
 
 
 def write_wires(odb_path, out_path):
-    """Routed length per layer and cut count per via layer of every routed net, run under openroad -python."""
+    """Routed length per layer and cut count per via layer of every routed net, run under openroad -python.
+
+    Each net also gets its routed length over a macro and within NEAR_MACRO_UM of a macro's edge, and a clock
+    net is marked as a tree net when every load drives another clock net."""
     import odb
     from openroad import Design, Tech
 
@@ -84,6 +91,30 @@ def write_wires(odb_path, out_path):
     cuts = [layer for layer in block.getTech().getLayers() if layer.getType() == "CUT"]
     column = {layer.getName(): index for index, layer in enumerate(layers + cuts)}
     via_cuts = {}
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    macros = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in macros]
+    grow = int(NEAR_MACRO_UM * dbu)
+
+    def overlap(x, y, end_x, end_y, box, margin):
+        x_min, y_min, x_max, y_max = box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin
+        if x == end_x:
+            if not x_min <= x <= x_max:
+                return 0
+            return max(0, min(max(y, end_y), y_max) - max(min(y, end_y), y_min))
+        if not y_min <= y <= y_max:
+            return 0
+        return max(0, min(max(x, end_x), x_max) - max(min(x, end_x), x_min))
+
+    def is_tree_net(net):
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if not loads:
+            return False
+        for iterm in loads:
+            outputs = [other.getNet() for other in iterm.getInst().getITerms()
+                       if other.isOutputSignal() and other.getNet() is not None]
+            if not outputs or any(output.getSigType() != "CLOCK" for output in outputs):
+                return False
+        return True
 
     def cut_counts(shape):
         via = shape.getTechVia() or shape.getVia()
@@ -98,7 +129,8 @@ def write_wires(odb_path, out_path):
         return via_cuts[key]
 
     with open(out_path + ".tmp", "w") as out:
-        out.write(" ".join(["net", "type", "rule", "wide_um"] + [layer.getName() for layer in layers + cuts]) + "\n")
+        out.write(" ".join(["net", "type", "rule", "wide_um", "tree", "over_macro_um", "near_macro_um"]
+                           + [layer.getName() for layer in layers + cuts]) + "\n")
         path = odb.dbWirePath()
         path_shape = odb.dbWirePathShape()
         for net in block.getNets():
@@ -107,6 +139,8 @@ def write_wires(odb_path, out_path):
                 continue
             totals = [0] * len(column)
             wide = 0
+            over = 0
+            near = 0
             paths = odb.dbWirePathItr()
             paths.begin(wire)
             while paths.getNextPath(path):
@@ -123,10 +157,16 @@ def write_wires(odb_path, out_path):
                         box = shape.getBox()
                         if length > 0 and min(box.dx(), box.dy()) > path_shape.layer.getWidth():
                             wide += length
+                        if length > 0:
+                            inside = sum(overlap(x, y, end_x, end_y, macro, 0) for macro in macros)
+                            over += inside
+                            near += sum(overlap(x, y, end_x, end_y, macro, grow) for macro in macros) - inside
                     x, y = end_x, end_y
             rule = "ndr" if net.getNonDefaultRule() is not None else "default"
+            tree = int(net.getSigType() == "CLOCK" and is_tree_net(net))
             values = [f"{value / dbu:g}" for value in totals[:len(layers)]] + [str(value) for value in totals[len(layers):]]
-            out.write(" ".join([net.getName(), net.getSigType(), rule, f"{wide / dbu:g}"] + values) + "\n")
+            out.write(" ".join([net.getName(), net.getSigType(), rule, f"{wide / dbu:g}", str(tree),
+                                f"{over / dbu:g}", f"{near / dbu:g}"] + values) + "\n")
     os.replace(out_path + ".tmp", out_path)
 
 
@@ -135,7 +175,7 @@ def plain_name(name):
 
 
 def read_spef(path):
-    """Total C (fF, ground and coupling) and total R (ohm) of every net, in the units that the header gives."""
+    """Total C (fF, ground and coupling), total R (ohm) and coupling C (fF) of every net, in the header's units."""
     units = {}
     names = {}
     nets = {}
@@ -155,7 +195,7 @@ def read_spef(path):
                 if "C_UNIT" not in units or "R_UNIT" not in units:
                     raise ValueError(f"{path}: no *C_UNIT or *R_UNIT ahead of the first net")
                 fields = line.split()
-                net = [names.get(fields[1], fields[1]), float(fields[2]), 0.0, 0.0]
+                net = [names.get(fields[1], fields[1]), float(fields[2]), 0.0, 0.0, 0.0]
                 section = None
             elif line.startswith("*CAP"):
                 section = "cap"
@@ -164,10 +204,11 @@ def read_spef(path):
             elif line.startswith("*CONN") or line.startswith("*INDUC"):
                 section = None
             elif line.startswith("*END"):
-                name, header_cap, cap, res = net
+                name, header_cap, cap, res, coupling = net
                 if abs(header_cap - cap) > 1e-3 * max(header_cap, cap):
                     mismatched += 1
-                nets[plain_name(name)] = (cap * units["C_UNIT"] * 1e15, res * units["R_UNIT"])
+                nets[plain_name(name)] = (cap * units["C_UNIT"] * 1e15, res * units["R_UNIT"],
+                                          coupling * units["C_UNIT"] * 1e15)
                 net = None
                 section = None
             elif section == "names":
@@ -178,6 +219,8 @@ def read_spef(path):
                 fields = line.split()
                 if len(fields) >= 3:
                     net[2] += float(fields[-1])
+                if len(fields) >= 4:
+                    net[4] += float(fields[-1])
             elif section == "res" and net is not None:
                 fields = line.split()
                 if len(fields) >= 4:
@@ -200,16 +243,18 @@ def read_slacks(path):
 
 def read_rc_in_use(path):
     """Values in use converted to kohm/um and fF/um for wires and kohm per cut for vias."""
-    layers, vias, wires = {}, {}, {}
+    layers, vias, wires, directions = {}, {}, {}, {}
     for line in open(path):
         fields = line.split()
-        if fields[0] == "layer":
+        if fields[0] == "direction":
+            directions[fields[1]] = fields[2]
+        elif fields[0] == "layer":
             layers[fields[1]] = (float(fields[2]) * 1e-9, float(fields[3]) * 1e9)
         elif fields[0] == "via":
             vias[fields[1]] = float(fields[2]) * 1e-3
         else:
             wires[fields[0]] = (float(fields[1]) * 1e-9, float(fields[2]) * 1e9)
-    return layers, vias, wires
+    return layers, vias, wires, directions
 
 
 def run_openroad(arguments, log):
@@ -291,7 +336,9 @@ def main():
     parser.add_argument("--sdc", default="constraints/binner_func.sdc")
     parser.add_argument("--block", default="flow/binner", help="block folder with margins.tcl")
     parser.add_argument("--work", default="build/correlation/binner")
-    parser.add_argument("--fit", help="file for the fitted values; default rc_fit.tcl in the work folder")
+    parser.add_argument("--write-parasitics", metavar="FILE",
+                        help="file for the fitted estimates; default parasitics.tcl in the work folder")
+    parser.add_argument("--run", help="name of the run that made the results, for the written file's header")
     parser.add_argument("--corner", default="ss")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")),
                         help="sessions run side by side, each on one thread")
@@ -310,8 +357,11 @@ def main():
     os.makedirs(work, exist_ok=True)
     os.environ.setdefault("FLOW_LIB", os.path.join(ROOT, "flow", "lib"))
     os.environ.setdefault("TECH_TCL", os.path.join(ROOT, "build", "tech", "asap7.tcl"))
+    os.environ["BLOCK_DIR"] = block
     spef = os.path.join(results, "6_final.spef")
     failures = []
+    estimates = os.path.join(block, "parasitics.tcl")
+    estimates_name = os.path.relpath(estimates, ROOT) if os.path.exists(estimates) else "the kit's values"
 
     missing = [path for path in [sdc, spef, os.path.join(block, "margins.tcl"), os.path.join(results, "6_final.odb")]
                + [os.path.join(results, odb) for _, odb, _, _ in STAGES] if not os.path.exists(path)]
@@ -366,37 +416,50 @@ def main():
         f"{len(extracted)} nets, {mismatched} whose header total differs from their capacitors")
     if mismatched:
         failures.append(f"{mismatched} SPEF nets whose total C differs from the sum of their capacitors")
-    rc_in_use, via_in_use, wires_in_use = read_rc_in_use(os.path.join(work, "rc_in_use.txt"))
+    rc_in_use, via_in_use, wires_in_use, directions = read_rc_in_use(os.path.join(work, "rc_in_use.txt"))
+    say(f"estimates in use at the stages: {estimates_name}")
 
     lines = open(wires_file).read().splitlines()
     header = lines[0].split()
-    layers = [name for name in header[4:] if name in rc_in_use and rc_in_use[name] != (0.0, 0.0)]
-    cuts = [name for name in header[4:] if name not in rc_in_use]
+    first = header.index("near_macro_um") + 1
+    layers = [name for name in header[first:] if name in rc_in_use and rc_in_use[name] != (0.0, 0.0)]
+    cuts = [name for name in header[first:] if name not in rc_in_use]
     used_cuts = set()
     samples, wide_nets, unmatched = [], [], 0
     signal_length = {layer: 0.0 for layer in layers}
+    long_signal_length = {layer: 0.0 for layer in layers}
+    tree_length = {layer: 0.0 for layer in layers}
     for line in lines[1:]:
         fields = line.split()
-        values = dict(zip(header[4:], (float(value) for value in fields[4:])))
-        values["net"], values["type"] = fields[0], fields[1]
+        values = dict(zip(header[first:], (float(value) for value in fields[first:])))
+        values["net"], values["type"], values["tree"] = fields[0], fields[1], fields[4] == "1"
+        values["over_macro"], values["near_macro"] = float(fields[5]), float(fields[6])
         used_cuts.update(cut for cut in cuts if values[cut] > 0)
         wide = fields[2] == "ndr" or float(fields[3]) > 0
         length = sum(values[layer] for layer in layers)
+        values["length"] = length
+        if values["tree"]:
+            for layer in layers:
+                tree_length[layer] += values[layer]
         if not wide and fields[1] != "CLOCK":
             for layer in layers:
                 signal_length[layer] += values[layer]
+                if length > MIN_LENGTH_UM:
+                    long_signal_length[layer] += values[layer]
         if length <= MIN_LENGTH_UM:
             continue
         if plain_name(fields[0]) not in extracted:
             unmatched += 1
             continue
-        values["cap_ff"], values["res_ohm"] = extracted[plain_name(fields[0])]
+        values["cap_ff"], values["res_ohm"], values["coupling_ff"] = extracted[plain_name(fields[0])]
         if values["cap_ff"] <= 0 or values["res_ohm"] <= 0:
             unmatched += 1
             continue
         (wide_nets if wide else samples).append(values)
-    say(f"routed nets over {MIN_LENGTH_UM:g} um: {len(samples)} on default rules, {len(wide_nets)} wide "
-        f"or on a non-default rule (left out of the fit), {unmatched} without extracted R and C")
+    clock_samples = [sample for sample in samples if sample["type"] == "CLOCK"]
+    say(f"routed nets over {MIN_LENGTH_UM:g} um: {len(samples)} on default rules ({len(clock_samples)} of them "
+        f"clock nets), {len(wide_nets)} wide or on a non-default rule (left out of the fit), {unmatched} without "
+        "extracted R and C")
     if unmatched:
         failures.append(f"{unmatched} routed nets over {MIN_LENGTH_UM:g} um have no extracted R and C in the SPEF")
     unknown_vias = sorted(cut for cut in used_cuts if cut not in via_in_use)
@@ -438,6 +501,7 @@ def main():
                 + error_stats(c_estimates, [sample["cap_ff"] for sample in subset]))
 
     fitted, free = fit(samples)
+    # Held-back half: alternate nets in database order, each half fitted and judged on the other
     halves = (samples[0::2], samples[1::2])
     cross = [errors(fit(halves[index])[0], halves[1 - index]) for index in (0, 1)]
     cross_check = tuple(max(pair) for pair in zip(*cross))
@@ -454,37 +518,128 @@ def main():
 
     rows = [("in use", errors(rc_in_use, samples)), ("fitted", errors(fitted, samples)),
             ("fitted, other half", cross_check)]
+    if clock_samples:
+        rows.append(("fitted, clock nets", errors(fitted, clock_samples)))
     if wide_nets:
         rows.append(("fitted, wide nets", errors(fitted, wide_nets)))
     say(f"\n{'values':<20} {'R median %':>11} {'R 90th %':>9} {'C median %':>11} {'C 90th %':>9}")
     for name, (r_median, r_tail, c_median, c_tail) in rows:
         say(f"{name:<20} {r_median:>11.1f} {r_tail:>9.1f} {c_median:>11.1f} {c_tail:>9.1f}")
-    for name, figures in rows[1:3]:
+    for name, figures in rows[0:3]:
         r_median, r_tail, c_median, c_tail = figures
         if max(r_median, c_median) > MEDIAN_LIMIT_PCT or max(r_tail, c_tail) > TAIL_LIMIT_PCT:
-            failures.append(f"{name} values: median error R {r_median:.1f} %, C {c_median:.1f} %, 90th percentile "
-                            f"R {r_tail:.1f} %, C {c_tail:.1f} % (limits {MEDIAN_LIMIT_PCT:g} and {TAIL_LIMIT_PCT:g} %)")
+            origin = estimates_name if name == "in use" else "this run"
+            failures.append(f"{name} values ({origin}): median error R {r_median:.1f} %, C {c_median:.1f} %, "
+                            f"90th percentile R {r_tail:.1f} %, C {c_tail:.1f} % "
+                            f"(limits {MEDIAN_LIMIT_PCT:g} and {TAIL_LIMIT_PCT:g} %)")
 
-    # Fitted values for the flow
-    signal_total = sum(signal_length.values())
-    signal_rc = [sum(fitted[layer][index] * signal_length[layer] for layer in layers) / signal_total for index in (0, 1)]
-    fit_path = os.path.abspath(args.fit or os.path.join(work, "rc_fit.tcl"))
-    os.makedirs(os.path.dirname(fit_path), exist_ok=True)
+    # Where the C error comes from
+    def c_error(sample):
+        estimate = sum(fitted[layer][1] * sample[layer] for layer in layers)
+        return (estimate - sample["cap_ff"]) / sample["cap_ff"] * 100.0
+
+    def dominant(sample):
+        return max(layers, key=lambda layer: sample[layer])
+
+    groups = []
+    for low, high in zip(COUPLING_BINS, COUPLING_BINS[1:]):
+        groups.append((f"coupling {low:.2f} to {min(high, 1.0):.2f}",
+                       lambda sample, low=low, high=high: low <= sample["coupling_ff"] / sample["cap_ff"] < high))
+    groups.append((f"within {NEAR_MACRO_UM:g} um of a macro, 20 %+",
+                   lambda sample: sample["near_macro"] >= 0.2 * sample["length"]))
+    groups.append(("over a macro, 30 %+", lambda sample: sample["over_macro"] >= 0.3 * sample["length"]))
+    for layer in fitted_layers:
+        groups.append((f"mostly on {layer}", lambda sample, layer=layer: dominant(sample) == layer))
+    tail_limit = percentile([abs(c_error(sample)) for sample in samples], 0.9)
+    say(f"\nC error of the fitted values by group (tail: error over the 90th percentile, {tail_limit:.1f} %)")
+    say(f"{'group':<34} {'nets':>5} {'signed median %':>16} {'90th %':>7} {'C fF/um':>8} {'in tail':>8}")
+    for name, member in groups:
+        chosen = [sample for sample in samples if member(sample)]
+        if not chosen:
+            continue
+        signed = [c_error(sample) for sample in chosen]
+        tail = sum(abs(value) > tail_limit for value in signed)
+        say(f"{name:<34} {len(chosen):>5} {percentile(signed, 0.5):>+16.1f} "
+            f"{percentile([abs(value) for value in signed], 0.9):>7.1f} "
+            f"{percentile([sample['cap_ff'] / sample['length'] for sample in chosen], 0.5):>8.3f} {tail:>8}")
+
+    # Estimates for the stages
+    def weighted(length_by_layer, chosen_layers):
+        total_length = sum(length_by_layer[layer] for layer in chosen_layers)
+        return [sum(fitted[layer][index] * length_by_layer[layer] for layer in chosen_layers) / total_length
+                for index in (0, 1)]
+
+    signal_rc = weighted(long_signal_length, layers)
+    all_signal_rc = weighted(signal_length, layers)
+    say(f"\nsignal wires, layers weighted by signal nets over {MIN_LENGTH_UM:g} um: {signal_rc[0]:.4e} kohm/um "
+        f"and {signal_rc[1]:.4e} fF/um (all signal nets {all_signal_rc[0]:.4e} and {all_signal_rc[1]:.4e}, "
+        f"in use {wires_in_use['signal_wire'][0]:.4e} and {wires_in_use['signal_wire'][1]:.4e})")
+
+    # The clock tree's layers come from the block's set-up, and each direction is weighted by the tree
+    # nets' routed length in that direction in this run.
+    clock_layers = None
+    setup = os.path.join(block, "setup.tcl")
+    if os.path.exists(setup):
+        match = re.search(r"^\s*set\s+tech\(clock_layers\)\s+\{([^}]*)\}", open(setup).read(), re.M)
+        if match:
+            clock_layers = match.group(1).split()
+    if not clock_layers or any(layer not in fitted for layer in clock_layers):
+        failures.append(f"no usable tech(clock_layers) in {setup}")
+        return finish(work, failures)
+    tree_total = sum(tree_length.values())
+    shares = {}
+    for direction in set(directions[layer] for layer in clock_layers):
+        shares[direction] = sum(tree_length[layer] for layer in layers if directions.get(layer) == direction)
+    clock_rc = [0.0, 0.0]
+    for direction, length in shares.items():
+        members = [layer for layer in clock_layers if directions[layer] == direction]
+        weight = length / tree_total if tree_total > 0 else 1.0 / len(shares)
+        for index in (0, 1):
+            clock_rc[index] += weight * sum(fitted[layer][index] for layer in members) / len(members)
+    say(f"clock wires on {' and '.join(clock_layers)}: {clock_rc[0]:.4e} kohm/um and {clock_rc[1]:.4e} fF/um, "
+        f"directions weighted by {tree_total:.0f} um of clock tree nets "
+        + ", ".join(f"{100 * length / max(tree_total, 1e-9):.0f} % {direction.lower()}"
+                    for direction, length in sorted(shares.items())))
+
+    tree_samples = [sample for sample in samples + wide_nets if sample["tree"]]
+    if tree_samples:
+        r_estimates = [clock_rc[0] * 1e3 * sample["length"] + via_ohms(sample) for sample in tree_samples]
+        c_estimates = [clock_rc[1] * sample["length"] for sample in tree_samples]
+        r_median, r_tail = error_stats(r_estimates, [sample["res_ohm"] for sample in tree_samples])
+        c_median, c_tail = error_stats(c_estimates, [sample["cap_ff"] for sample in tree_samples])
+        routed_on = sorted(layer for layer in layers if sum(sample[layer] for sample in tree_samples) > 0.05 *
+                           sum(sample["length"] for sample in tree_samples))
+        say(f"clock wires against {len(tree_samples)} clock tree nets over {MIN_LENGTH_UM:g} um, routed mostly on "
+            f"{' '.join(routed_on)}: median error R {r_median:.1f} %, C {c_median:.1f} %, 90th percentile "
+            f"R {r_tail:.1f} %, C {c_tail:.1f} %")
+
+    parasitics = os.path.abspath(args.write_parasitics or os.path.join(work, "parasitics.tcl"))
+    os.makedirs(os.path.dirname(parasitics), exist_ok=True)
     source_name = os.path.relpath(spef, ROOT) if spef.startswith(ROOT + os.sep) else spef
-    with open(fit_path + ".tmp", "w") as handle:
-        handle.write(f"# Generated by flow/lib/correlate.py from {source_name} "
-                     f"({len(samples)} routed nets over {MIN_LENGTH_UM:g} um)\n\n")
-        handle.write("# Wire R (kohm/um) and C (fF/um) by layer\n")
-        handle.write("set tech(layer_rc) {\n")
+    run = f"run {args.run}" if args.run else source_name
+    target = os.path.relpath(parasitics, ROOT) if parasitics.startswith(ROOT + os.sep) else parasitics
+    with open(parasitics + ".tmp", "w") as handle:
+        handle.write(f"# Generated by flow/lib/correlate.py from {run}, {len(samples)} routed nets over "
+                     f"{MIN_LENGTH_UM:g} um of its 6_final.spef\n"
+                     f"# Regenerate: python3 flow/lib/correlate.py --results build/binner --run {args.run or 'NAME'} "
+                     f"--write-parasitics {target}\n\n")
+        handle.write("# Layers, R in kohm/um and C in fF/um\n")
         for layer in layers:
-            handle.write(f"  {layer} {fitted[layer][0]:.5e} {fitted[layer][1]:.5e}\n")
-        handle.write("}\n\n")
-        handle.write("# Signal wires before routing, the layers weighted by routed signal length\n")
-        handle.write(f"set tech(signal_wire_rc) {{{signal_rc[0]:.5e} {signal_rc[1]:.5e}}}\n")
-    os.replace(fit_path + ".tmp", fit_path)
-    say(f"\nfitted values written to {fit_path}; signal wires "
-        f"{signal_rc[0]:.4e} kohm/um and {signal_rc[1]:.4e} fF/um against "
-        f"{wires_in_use['signal_wire'][0]:.4e} and {wires_in_use['signal_wire'][1]:.4e} in use")
+            if layer in fitted_layers:
+                handle.write(f"set_layer_rc -layer {layer} -resistance {fitted[layer][0]:.5e} "
+                             f"-capacitance {fitted[layer][1]:.5e}\n")
+        kept = [layer for layer in layers if layer not in fitted_layers]
+        if kept:
+            handle.write("\n# Too little routed length to fit, so the values in use are kept\n")
+            for layer in kept:
+                handle.write(f"set_layer_rc -layer {layer} -resistance {fitted[layer][0]:.5e} "
+                             f"-capacitance {fitted[layer][1]:.5e}\n")
+        handle.write(f"\n# Wires before global routing. Signal layers are weighted by the routed length of the nets "
+                     f"over {MIN_LENGTH_UM:g} um.\n")
+        handle.write(f"set_wire_rc -signal -resistance {signal_rc[0]:.5e} -capacitance {signal_rc[1]:.5e}\n")
+        handle.write(f"set_wire_rc -clock -resistance {clock_rc[0]:.5e} -capacitance {clock_rc[1]:.5e}\n")
+    os.replace(parasitics + ".tmp", parasitics)
+    say(f"fitted estimates written to {parasitics}")
 
     # Stage margins
     margins = {}

@@ -1,0 +1,78 @@
+Stage margins
+=============
+
+These figures come from run signoff_second and will be replaced by those of
+the release run. A stage's margin must cover the gap between the setup slack
+that the stage sees on its wire estimates and the slack at sign-off, so that
+slack minus margin is not above the extracted slack at 95 % of the 1,000
+worst endpoints.
+
+The correlation script times the run's databases after placement
+(``3_place.odb``), after the tree (``4_cts.odb``) and after global routing
+(``5_1_grt.odb``) at SS with the functional constraints, each with its own
+estimate (placement or global route), and the final database with the SPEF.
+The 1,000 endpoints with the worst extracted slack run from 25.4 to 94.1 ps.
+
+Derivation
+----------
+
+The run's stages used the kit's wire values. We timed the same databases
+again with the fitted values of ``flow/binner/parasitics.tcl``, which the
+next run's stages will use, and took each margin as the 95th percentile of
+stage slack minus extracted slack, rounded up to 5 ps:
+
+==============  ===========  ===========  ===========  ===========  ========
+stage           median gap,  95th pct,    median gap,  95th pct,    margin
+                kit          kit          fitted       fitted
+==============  ===========  ===========  ===========  ===========  ========
+placement       +31.0 ps     129.4 ps     +58.2 ps     142.2 ps     145 ps
+clock tree      +5.7 ps      76.4 ps      +29.7 ps     104.0 ps     105 ps
+global route    -21.3 ps     28.0 ps      +4.4 ps      66.5 ps      70 ps
+==============  ===========  ===========  ===========  ===========  ========
+
+The fitted wires are about 10 % lighter than the kit's, so each stage's slack
+rose by 19, 22 and 26 ps at the median, and the gaps with them. On the kit's
+values the global route was pessimistic at the median and its margin looked
+small. On the fitted values it is centred, and the margin is the spread that
+the detailed route and the post-route ECO add.
+
+Coverage
+--------
+
+With the new margins in ``flow/binner/margins.tcl`` the script gave::
+
+    stage  margin ps covered % absent  stage - extracted ps  margin for 95 % ps
+    place        145      96.0      0          +58.2 median               142.2
+    cts          105      95.0      0          +29.7 median               104.0
+    route         70      95.4      0           +4.4 median                66.5
+
+The margins of the run itself (130, 60 and 20 ps, on the kit's values) had
+covered 95.7 %, 93.0 % and 92.9 %.
+
+Repair targets
+--------------
+
+The clock tree and the global route repair setup to their margins, 105 and
+70 ps. Placement repairs to 45 ps. On the same endpoints the placement slack
+is above the tree's by 13.3 ps at the median but 91.0 ps at the 95th
+percentile, which is the clock skew that ideal clocks do not show, and
+above the global route's by 47.0 ps at the median. The placement target is
+that median, so a typical path reaches the tree with what the global route
+will see, and the tree repair takes the skew.
+
+========  ======  =======
+stage     margin  repair
+========  ======  =======
+place     145     45
+cts       105     105
+route     70      70
+========  ======  =======
+
+Not checked
+-----------
+
+The coverage above is of the old databases timed on new values, not of a run
+made with them. The next run also moves the clock tree to M6 and M7 and
+repairs to the new targets, which changes the gaps, so its coverage must be
+read again. What the higher repair targets cost in area and run time is not
+known.
