@@ -1,4 +1,4 @@
-# Tile binner: build from RTL to placement on ASAP7
+# Tile binner: build from RTL to the routed GDS, the hand-off views and sign-off on ASAP7
 
 DESIGN    := binner
 THREADS   ?= 4
@@ -27,6 +27,7 @@ export REPORTS    := $(abspath $(WORK)/reports)
 export SDC_FILE   := $(abspath $(SDC))
 
 STAMP = $(PYTHON) flow/lib/stamp.py
+PARASITICS := $(wildcard flow/$(DESIGN)/parasitics.tcl)
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: all tech synth floorplan place cts route final signoff units FORCE
@@ -62,7 +63,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(RESULTS)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl \
+	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/scan.tcl flow/lib/floorplan.tcl \
 	  flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/floorplan.tcl $(TECH)/asap7.tcl
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
@@ -70,7 +71,7 @@ $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(RUN_OPENROAD) -log $(WORK)/logs/2_1_floorplan.log flow/lib/floorplan.tcl
 
 $(STAMPS)/pdn: $(RESULTS)/2_1_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/lib/common.tcl flow/lib/pdn.tcl flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/pdn.tcl \
+	@$(STAMP) $@ $< flow/lib/common.tcl $(PARASITICS) flow/lib/pdn.tcl flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/pdn.tcl \
 	  $(TECH)/asap7.tcl
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn
@@ -80,14 +81,14 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.png $(WORK)/reports/3_congestion.txt
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl \
+	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/place.tcl flow/lib/scan_stitch.tcl \
 	  flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/margins.tcl $(TECH)/asap7.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(RUN_OPENROAD) -log $(WORK)/logs/3_place.log flow/lib/place.tcl
 
 $(STAMPS)/congestion: $(RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/lib/common.tcl flow/lib/congestion.tcl
+	@$(STAMP) $@ $< flow/lib/common.tcl $(PARASITICS) flow/lib/congestion.tcl flow/$(DESIGN)/setup.tcl
 
 $(WORK)/reports/3_congestion.txt: $(STAMPS)/congestion
 	$(RUN_OPENROAD) -log $(WORK)/logs/3_congestion.log flow/lib/congestion.tcl
@@ -102,18 +103,32 @@ $(RESULTS)/3_place.png: $(STAMPS)/image
 # Later stages
 include flow/late.mk
 
-# Sign-off: the command and the project's own layout checks on the final layout, side by side
+# Sign-off: the command beside the project's own layout checks and the read-back of the hand-off views
 # Both parts always run, so that every miss is reported, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Memory for the detailed router
+# The router held 43.9 GiB at its peak on this block (the post-route ECO's pass), whatever the thread count,
+# so a machine with less memory and swap together would be stopped by the kernel hours into the run.
+ROUTE_MEMORY_GIB := 46
+ifneq ($(filter signoff route eco,$(MAKECMDGOALS)),)
+  MACHINE_MEMORY_GIB := $(shell awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo)
+  ifeq ($(shell [ "$(MACHINE_MEMORY_GIB)" -ge $(ROUTE_MEMORY_GIB) ] 2>/dev/null && echo ok),)
+    $(error this machine has $(MACHINE_MEMORY_GIB) GiB of memory and swap together, and the detailed router needs \
+      $(ROUTE_MEMORY_GIB) GiB; add swap or use a larger machine)
+  endif
+endif
+
 signoff: handoff
 	@mkdir -p $(LOGS)
 	status=0; \
-	$(MAKE) layout-checks > $(LOGS)/layout_checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) layout-checks > $(LOGS)/layout_checks.log 2>&1; checks=$$?; \
+	  $(MAKE) handoff-check > $(LOGS)/handoff_check.log 2>&1 && exit $$checks; } & own=$$!; \
 	signoff run signoff/binner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$checks || status=1; \
+	wait $$own || status=1; \
 	cat $(LOGS)/layout_checks.log; \
+	tail -n 30 $(LOGS)/handoff_check.log; \
 	exit $$status
 
 # Each RTL unit alone, for trial synthesis while the top is written

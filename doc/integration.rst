@@ -2,12 +2,18 @@ Tile binner integration notes
 =============================
 
 The binner is delivered as one flat hard block with nine SRAM macros inside,
-a 1.6 : 1 rectangle at 53 % utilization whose size is fixed at RTL freeze.
-The GPU places two of them, one per geometry pipe. Each takes primitives
-from its pipe on the west edge, writes lists to the L2 on the east edge, and
-is programmed over AHB-Lite on the south edge. The ports and registers are
-specified in the tile binner interface document. These notes give what the
-chip needs around the block.
+a 1.6 : 1 rectangle of 301.374 x 190.350 um whose size is fixed at RTL
+freeze. The GPU places two of them, one per geometry pipe. Each takes
+primitives from its pipe on the west edge, writes lists to the L2 on the
+east edge, and is programmed over AHB-Lite on the south edge. The ports and
+registers are specified in the Tile binner interface document. These notes
+give what the chip needs around the block.
+
+Figures of the layout come from the last full run, ``signoff_second`` in the
+run table, whose final database also gave the hand-off views described at
+the end. That run is not signed off (see the README's open items), and the
+clock tree is being rebuilt, so the clock figures will change with the
+release run. Fields marked **[RELEASE RUN]** are filled from that run.
 
 Clocks
 ------
@@ -20,31 +26,81 @@ fabric_clk      425 MHz     2.352 ns   asynchronous to core_clk, south edge
 scan shift      100 MHz     10 ns      both clock ports, ``scan_en`` = 1, ``test_mode`` = 1
 ==============  ==========  =========  ==================================================
 
-Inside the block the core tree has at most 350 ps of insertion delay and
-80 ps of skew at every corner, measured from the ``core_clk`` pin. The chip
-tree balances the block against that insertion delay, which the hand-off
-Liberty gives per corner. The block assumes 35 ps of setup and 8 ps of hold
-uncertainty on both clocks. Both clock pins are driven like a BUFx8 of the
-kit. The two clocks may have any phase and frequency relation, because every
-path between them goes through a synchronizer or a handshake inside the
-block. The chip treats them as asynchronous and keeps the block's bounds on
-its crossings, which are in the hand-off SDC.
+The two clocks may have any phase and frequency relation, because every path
+between them ends in a synchronizer or in data held by a handshake inside the
+block. The chip treats them as asynchronous. The block's own bound on its
+crossings, one core period, is in the hand-off SDC.
+
+The chip's tree balances the block by its mean register latency. Every port
+budget in the hand-off SDC is referred to one register whose latency lies
+within 0.2 ps of the mean latency of all the block's registers (macros left
+out, early and late arrival averaged) at every corner (``-reference_pin`` in
+the SDC). The chip must therefore deliver each clock to the block's pin
+earlier than to the flops that exchange data with the block, by that mean
+latency, here from the routed database of run ``signoff_second``:
+
+=================  ===========  ===========  ===========
+clock              SS           TT           FF
+=================  ===========  ===========  ===========
+core_clk, mean     403.8 ps     334.4 ps     299.5 ps
+fabric_clk, mean   128.8 ps     106.4 ps     95.4 ps
+=================  ===========  ===========  ===========
+
+The spread around the mean, which the chip sees as part of each port's
+budget, is the block's insertion delay and skew. They are measured from the
+clock pin to every register and macro clock pin, with the extracted
+parasitics and the 5 % late derate:
+
+==============  ======  ==============  ==============  =========  ==================
+clock           corner  latest arrival  earliest        skew       macro clock pins
+==============  ======  ==============  ==============  =========  ==================
+core_clk        SS      475.0 ps        387.9 ps        87.1 ps    403.7 to 470.3 ps
+core_clk        TT      397.9 ps        322.2 ps        75.7 ps    328.9 to 390.6 ps
+core_clk        FF      359.7 ps        289.0 ps        70.7 ps    290.7 to 350.2 ps
+fabric_clk      SS      146.8 ps        130.8 ps        16.0 ps    none
+fabric_clk      TT      122.2 ps        107.2 ps        15.0 ps    none
+fabric_clk      FF      109.7 ps        95.3 ps         14.4 ps    none
+==============  ======  ==============  ==============  =========  ==================
+
+The same figures hold in scan shift. Against the specification's limits of
+350 ps and 80 ps, the core clock misses insertion at every corner and skew at
+SS in this run. Release run: **[RELEASE RUN: latest, earliest, skew and mean latency of both
+clocks at SS, TT and FF]**.
+
+The Liberty models give the clock pins' latency without derate as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 349.4 to
+447.5 ps at SS, 291.3 to 375.6 ps at TT, 261.8 to 340.0 ps at FF, rising
+edge). The block assumes 35 ps of setup and 8 ps of hold uncertainty on both
+clocks, and its own constraints drive both clock pins like a BUFx8 of the
+kit.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted low, may be asserted at any
 time without a clock, and are released inside the block by two-flop
-synchronizers. Each must be held low for at least 10 ns. That is four fabric
-cycles: two for the other domain's synchronizer to see the reset, one for
-the command handshake to return to idle, and one of margin. The two resets are independent. Either
-may be asserted alone, and no order between them is needed.
+synchronizers. The two resets are independent, so either may be asserted
+alone and no order between them is needed.
+
+===================  ===========  =====================================================
+reset                minimum      what must go with it
+===================  ===========  =====================================================
+``core_rst_n``       10 ns low    the L2 side of the AXI port, asserted with it and
+                                  released no later than it
+``fabric_rst_n``     10 ns low    nothing outside the block
+===================  ===========  =====================================================
+
+The minimum is four fabric cycles: two for the other domain's synchronizer to
+see the reset, one for the command handshake to return to idle, and one of
+margin.
 
 The L2 side of the AXI port must be reset with ``core_rst_n``. A core reset
 drops every write that the block has outstanding, including one cut between
 its AW and its W, and the L2 port must drop its own state for this master at
 the same time. Otherwise the next frame's first address is paired with a
-stale W beat. The geometry pipe need not share the reset, because
+stale W beat and the stale B responses corrupt the new frame's count. The
+simplest connection drives the L2 port's reset for this master from the same
+net as ``core_rst_n``. The geometry pipe need not share the reset, because
 ``prim_ready`` stays low until software starts a frame.
 
 ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall as
@@ -54,16 +110,20 @@ and the logic that receives them must be in reset too or tolerate the
 change.
 
 After a core reset the block clears its bank memories for 256 core cycles
-(about 0.3 us) and refuses a START until that is done. Software waits for
-STATUS.IDLE.
+(about 0.3 us) and refuses a START until that is done, so software waits for
+STATUS.IDLE. After a fabric reset an AHB transfer at the first two fabric
+edges gets ERROR, and from the fourth edge transfers are served. During scan
+shift both reset pins are held at 1 by the tester, and ``test_mode`` = 1 lets
+them drive the flops directly.
 
-Port timing
------------
+Ports and pins
+--------------
 
 Each budget is the part of the clock period used outside the block, as input
-and output delay. The block keeps the rest of the period less the 35 ps of
-setup uncertainty (for ``prim_*``, 1,176 - 470 - 35 = 671 ps), and registers
-every primitive and AXI port at its edge.
+and output delay against the reference register. The block keeps the rest of
+the period less the 35 ps of setup uncertainty (for ``prim_*``,
+1,176 - 470 - 35 = 671 ps), and registers every primitive and AXI port at
+its edge.
 
 =====================  ==========  ================  ==========
 ports                  clock       outside           inside
@@ -75,76 +135,215 @@ other ports            the port's  40 % of period    60 % less
                        clock                         35 ps
 =====================  ==========  ================  ==========
 
-Inputs are driven like a BUFx2 of the kit and outputs drive 4 fF. The
-minimum delay outside is 0 ps for every port. The block meets hold for inputs
-that change right at the clock edge, and the chip must meet the receiving
-flop's hold for the outputs. In scan shift every port falls in the last row,
-which gives 4 ns of the 10 ns period outside.
+The block's constraints drive inputs like a BUFx2 of the kit and load
+outputs with 4 fF. The minimum delay outside is 0 ps for every port, so the
+block meets hold for inputs that change right at the reference register's
+clock edge, and the chip must meet the receiving flop's hold for the
+outputs. In scan shift every
+port falls in the last row, which gives 4 ns of the 10 ns period outside.
 
-Pins
+Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
+deep on the outline, at a pitch of 0.096 um or more. Spans are given between
+pin centres, from the final layout of run ``signoff_second``:
+
+=======  =====  =====  ======================  ===================================================
+edge     layer  pins   span                    ports
+=======  =====  =====  ======================  ===================================================
+west     M4     130    y 92.268 to 104.652 um  ``prim_valid``, ``prim_ready``, ``prim_data``
+east     M4     226    y 2.028 to 100.044 um   ``axi_*``
+south    M5     125    x 3.160 to 150.636 um   ``core_clk`` and ``core_rst_n`` at x 3.160 and
+                                               4.160 um, the other 123 from x 47.436 um:
+                                               ``ahb_*``, ``irq``, the test ports,
+                                               ``fabric_clk`` and ``fabric_rst_n``
+=======  =====  =====  ======================  ===================================================
+
+The north edge has no pin. The block uses M1 to M7 for signals and M8 and M9
+for its supply, and the abstract blocks M1 to M8 over the whole outline, so
+the chip routes over it on M9 only, between the supply straps.
+
+Halo
 ----
 
-======================================================  ==================
-pins                                                    side
-======================================================  ==================
-``prim_valid``, ``prim_ready``, ``prim_data``           west
-``axi_*``                                               east
-``ahb_*``, ``irq``                                      south
-``fabric_clk``, ``fabric_rst_n``                        south
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   south
-``core_clk``, ``core_rst_n``                            south-west corner
-======================================================  ==================
+The block needs no placement halo for its own sake. Its die already keeps
+2.16 um between the outline and the nearest cell, rail or strap on every
+side, and only the pins reach the outline. Because the abstract blocks M1 to
+M8 right up to the outline, a pin's wire can change layer only outside the
+block. We therefore ask the chip to keep its standard cells 2.16 um away
+from the outline in front of the three pin spans above, the same margin as
+the block's own, so that the wires of densely packed pins (130 on the west
+edge in 12.4 um) can leave the edge and change layer there. Elsewhere the
+chip's cells may abut the outline.
 
-Signal pins are on the routing layers M2 to M7. The block uses M1 to M7 for
-signals and M8 and M9 for its supply, so the chip routes no signal over it.
+Scan
+----
+
+Scan is full, with 16 chains stitched by placement. Chains 0 to 14 are
+clocked by ``core_clk`` and chain 15 by ``fabric_clk``, so no chain mixes
+clocks. During shift ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 100 MHz. The clock gates are transparent while ``scan_en`` is 1, and with
+``test_mode`` at 1 the reset pins drive the flops directly, bypassing the
+synchronizers, whose flops are not on a chain. In functional mode the chip
+ties ``scan_en`` and ``test_mode`` to 0. ``scan_out`` is 0 in the RTL, and
+the chains exist only in the hand-off netlists.
+
+The kit's scan flop has only an inverted output, so a chain inverts when it
+passes through an odd number of them. The chains of run ``signoff_second``:
+
+=========  ==========  ======  ==========
+chains     clock       flops   inverting
+=========  ==========  ======  ==========
+0          core_clk    1,062   no
+1 to 4     core_clk    1,063   yes
+5          core_clk    1,062   no
+6 to 9     core_clk    1,063   yes
+10         core_clk    1,062   no
+11 to 14   core_clk    1,063   yes
+15         fabric_clk  292     no
+=========  ==========  ======  ==========
+
+The 16,234 scan flops shift through their longest chain in 1,063 cycles, or
+10.6 us at 100 MHz. The chains are made again in every run, so their
+lengths and polarity come with the views of each run (``scan_chains.txt``
+in the build folder).
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its grid is M1 and M2 rails
-under a mesh on M8 and M9, and the chip connects to the M9 straps. The macro
-budget is 3 mW for each of the eight bank macros and 2 mW for the queue
-macro, 26 mW in all. The logic power comes from the workload run's activity
-and has not been measured yet.
+under M8 straps over the macros and a mesh of M9 straps, and the chip
+connects to the M9 straps, which are the block's supply pins. There are 17
+VDD and 17 VSS straps, 1.6 um wide, running from y 2.1 to 188.2 um, in pairs
+placed over each macro, each channel and the rows between them, and one
+0.4 um VSS strap near the east edge.
 
-Static IR drop inside the block is held to 2.5 % of the supply per rail,
-measured from the M9 straps down. The chip grid's drop to those straps adds
-to it, so the chip budgets its own share separately.
+In a hierarchy the static IR limit is shared between the levels, because
+their drops add. The block's share is 2.5 % of the supply per rail, measured
+from its M9 pins down to the cells. Sign-off's IR check of run
+``signoff_second``, fed over the M9 pins, gave:
 
-Scan
-----
+======  ============  =========================================
+rail    drop          worst place
+======  ============  =========================================
+VDD     2.32 %        16.3 mV, a queue register near (50.0, 38.1) um
+VSS     2.18 %        15.3 mV, a clock buffer near (195.8, 116.6) um
+======  ============  =========================================
 
-Scan is full, with 16 chains. Chains 0 to 14 are clocked by ``core_clk`` and
-chain 15 by ``fabric_clk``, so no chain mixes clocks. During shift
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. The
-clock gates are transparent while ``scan_en`` is 1, and with ``test_mode``
-at 1 the reset pins drive the flops directly, bypassing the synchronizers,
-whose flops are not on a chain. In functional mode the chip ties
-``scan_en`` and ``test_mode`` to 0. ``scan_out`` is 0 in the RTL, and the
-chains exist only in the hand-off netlist.
+The check ran at TT (0.7 V). Sign-off's power check of the same run gives
+73.5 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
+and 17.6 mW in the clock network. The drop of the chip's grid down to the M9
+straps adds to the block's, so the chip's budget per rail must hold both.
+For example, a chip that allows 2.5 % per rail from its bumps to the cells
+leaves its own grid 0.18 % on VDD above this block.
+
+SRAM timing
+-----------
+
+The kit gives the SRAM macros (fakeram_256x128 and fakeram7_64x256) a
+typical timing view only, which the block's constraints derate by 10 % at
+every corner. Every figure that rests on those views is an estimate: the
+timing of every path into or out of a macro, the hold at the 1,368 macro
+inputs, and the 37.2 mW of macro power. No port's path passes through a macro, because every primitive
+and AXI port is registered at the edge, so the port budgets and the Liberty
+models' port arcs do not rest on them.
+
+Throughput and latency
+----------------------
+
+The bench measures these figures on the RTL in the sign-off run
+(``signoff_second``, bench check), over a window after the pipeline fills and
+before the flush, with the AXI slave ready every cycle:
+
+=====================================================  ============  ==========
+figure                                                 required      measured
+=====================================================  ============  ==========
+appends per 1,000 core cycles, workload                at least      3,000
+                                                       3,000
+primitives per 1,000 core cycles, workload             at least      1,000
+                                                       1,000
+W beats per 1,000 core cycles, workload                at least 750  805
+appends per 1,000 cycles, 64 px sprite stack           at least      3,284
+                                                       3,000
+appends per 1,000 cycles, 5 x 3 tile sprite stack      at least      3,550
+                                                       3,000
+appends per 1,000 cycles, quad mesh                    at least      3,464
+                                                       3,000
+appends per 1,000 cycles, full-screen triangle         reported      2,356
+appends per 1,000 cycles, long slivers                 reported      1,933
+cycles from acceptance to ``axi_awvalid`` and          reported      15
+``axi_wvalid`` of the first beat
+=====================================================  ============  ==========
+
+From acceptance of a primitive to the first write of its bin word takes 11
+core cycles against the limit of 15 (bench run ``test=frames``). The flush
+path to the AXI valids adds 4. The write channel then carries 0.80 beats a
+cycle, and 128 outstanding writes cover an L2 write response time of up to
+160 core cycles at that rate. A longer response time lowers the rate.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. None of them is kept in the repository.
+``make handoff`` builds every view from the final database into
+``build/handoff/``, and ``make handoff-check`` reads them back. None of them
+is kept in the repository.
 
-===========  ===============================  ==============================================
-view         file                             contents
-===========  ===============================  ==============================================
-GDS          ``binner.gds``                   routed layout with the macros
-LEF          ``binner.lef``                   abstract with pins, M1 to M7 obstruction and
-                                              the M9 supply straps
-Liberty      ``binner_ss.lib``,               timing model per corner, with the clock pin's
-             ``binner_ff.lib``,               insertion delay
-             ``binner_tt.lib``
-netlist      ``binner.v``                     final netlist with the scan chains stitched
-SPEF         ``binner_ss.spef``,              extracted parasitics per corner
-             ``binner_ff.spef``
-SDC          ``binner_func.sdc``,             the block's constraints by mode
-             ``binner_scan.sdc``
-===========  ===============================  ==============================================
+===========================  ==========================================  ==========================================
+view                         how it is produced                          how it is read back
+===========================  ==========================================  ==========================================
+``binner.gds``               the final DEF streamed by KLayout with the  KLayout: one top cell, nothing beyond the
+                             kit's layer map and cell layouts; the       outline, M1 to M9 and V1 to V8 of the map
+                             fakeram cells stay empty                    present, a label for every pin on its
+                                                                         layer at its place
+``binner.lef``               OpenROAD's abstract, with the obstructions  every pin of the layout on its layer and
+                             replaced by M1 to M8 over the whole         at its place, M1 to M7 blocked over the
+                             outline                                     outline, every M9 strap a supply pin, no
+                                                                         M9 obstruction
+``binner.v``                 the netlist without fill and tap cells      ports, and the instance count against
+                                                                         the layout
+``binner_physical.v``        the netlist with fill and tap cells and     the instance count against the layout
+                             the supply connections
+``binner_ss.lib``,           ``write_timing_model``, one corner a        every port has its arcs against its
+``binner_tt.lib``,           session, from the stand-alone functional    clock, both clock pins their latency,
+``binner_ff.lib``            SDC without ``set_driving_cell``; supply    supplies are pg_pins; OpenSTA reads all
+                             pins, voltage map and the outline's area    three; port figures against the block
+                             added                                       (below)
+``binner_ss.spef``, ``_tt``  the extraction that sign-off makes too      ports and net count against the layout;
+``_ff``                      (one set of rules, so one file content)     read with the netlist in OpenSTA
+``binner_func.sdc``,         ``write_sdc`` with all three corners and    nothing sourced and no variable; clocks,
+``binner_scan_shift.sdc``    the extracted parasitics loaded, so that    case analysis and every port's delay;
+                             the reference registers are those of the    read with the netlist in OpenSTA
+                             routed tree; times in ps
+===========================  ==========================================  ==========================================
 
-The SS corner is 0.63 V at 100 C and is used for setup. FF is used for setup
-and hold. The SRAM macros have a typical timing view only, derated by 10 %,
-so every figure of a path through a macro is an estimate.
+Read with the hand-off netlist and SPEF in OpenSTA at SS, the functional SDC
+gives a worst setup slack of +25.44 ps, which is sign-off's +25.4 ps of run
+``signoff_second``. The check passed on the views rebuilt from that run's
+final database. It failed on the views as that run first built them (LEF
+obstructions, netlist with SLVT fill cells, a Liberty syntax error in every
+model, no scan shift SDC), and on a damaged copy of the new views (a pin and
+the M7 obstruction taken out of the LEF, the TT model deleted, a ``source``
+line added to the functional SDC) it failed on exactly those three views. For the chip's own sign-off we recommend flat timing
+with the netlist, SPEF and SDC, and the Liberty models for planning and the
+chip's tree.
+
+A Liberty model's port figures are written with the port delays, loads,
+derates and clock uncertainty of its SDC set aside. We compared them with the
+routed block's own timing under the same conditions (input delay 0, no
+driver, no derate, no uncertainty), on nine ports at every corner: the setup
+and hold arcs of ``prim_valid``, ``prim_data[0]``, ``prim_data[127]``,
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``ahb_sel``,
+``ahb_addr[0]`` and ``ahb_wdata[31]``. The tolerance is 2 ps, and all 54
+figures agreed to within 0.1 ps, the models' rounding. The comparison ran on
+the views rebuilt from the final database of run ``signoff_second``.
+
+The models do not carry the block's 5 % OCV. Under sign-off's conditions
+(5 % OCV and a BUFx2 driving each input) the same paths need up to 68.4 ps
+more setup (``prim_data[0]`` at SS) and up to 29.1 ps more hold
+(``axi_bvalid`` at SS), so a chip that times the block by its models keeps
+that much margin on these ports. The reset pins' setup arcs come from the
+block's ``set_max_delay`` bounds, less the clock latency, and are no timing
+requirement, because both resets are asynchronous. Release run: **[RELEASE
+RUN: make handoff-check result and the model comparison on the release
+views]**.
+
+The SS corner is 0.63 V at 100 C and is used for setup, FF is used for setup
+and hold, and TT (0.7 V) for power and IR drop.
