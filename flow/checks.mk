@@ -29,8 +29,9 @@ layout-checks:
 	  $(foreach mode,$(CHECK_MODES),--mode $(mode)) --work $(CHECKS_DIR)/clock --result $(CHECKS_DIR)/clock.result \
 	  > $(CHECKS_DIR)/clock.log 2>&1; $(call settle,clock,clock_insertion clock_skew clock_slew)
 
-	@echo "layout-checks: utilization"
-	@$(ODB_PYTHON) scripts/utilization.py $(RESULTS)/6_final.odb --result $(CHECKS_DIR)/utilization.result \
+	@echo "layout-checks: outline and utilization"
+	@$(ODB_PYTHON) scripts/utilization.py --floorplan $(RESULTS)/2_floorplan.odb --final $(RESULTS)/6_final.odb \
+	  --result $(CHECKS_DIR)/utilization.result --report $(CHECKS_DIR)/utilization.txt \
 	  > $(CHECKS_DIR)/utilization.log 2>&1; $(call settle,utilization,utilization)
 
 	@echo "layout-checks: SLVT share"
@@ -61,6 +62,7 @@ layout-checks:
 	  cat $(CHECKS_DIR)/clock.result $(foreach check,utilization slvt_share scan_shift reset_xcheck correlation,$(CHECKS_DIR)/$(check).result); \
 	  } | tr -s ' ' > $(LAYOUT_REPORT)
 	@cat $(LAYOUT_REPORT)
+	@echo; sed -n '/^growth after the floorplan/,$$p' $(CHECKS_DIR)/utilization.txt 2>/dev/null | grep -v '^utilization | '; echo
 	@failed=""; \
 	  for name in $(LAYOUT_CHECKS); do grep -q "^$$name | PASS | " $(LAYOUT_REPORT) || failed="$$failed $$name"; done; \
 	  if [ -n "$$failed" ]; then echo "layout-checks FAIL:$$failed"; exit 1; fi; \
@@ -96,12 +98,20 @@ layout-faults:
 	  > $(FAULTS_DIR)/clock_slew_tight.log 2>&1; \
 	  $(call caught,clock_slew_tight,clock_slew,limit 5 ps)
 
-	@echo "layout-faults: utilization crowded"
-	@$(ODB_PYTHON) tests/faults/utilization_crowded.py $(RESULTS)/6_final.odb $(FAULTS_DIR)/utilization_crowded.odb \
+	@echo "layout-faults: floorplan crowded"
+	@$(ODB_PYTHON) tests/faults/utilization_crowded.py $(RESULTS)/2_floorplan.odb $(FAULTS_DIR)/utilization_crowded.odb \
 	  > $(FAULTS_DIR)/utilization_crowded.log 2>&1; \
-	  $(ODB_PYTHON) scripts/utilization.py $(FAULTS_DIR)/utilization_crowded.odb \
+	  $(ODB_PYTHON) scripts/utilization.py --floorplan $(FAULTS_DIR)/utilization_crowded.odb --final $(RESULTS)/6_final.odb \
 	  --result $(FAULTS_DIR)/utilization_crowded.result >> $(FAULTS_DIR)/utilization_crowded.log 2>&1; \
-	  $(call caught,utilization_crowded,utilization,um2 of cells)
+	  $(call caught,utilization_crowded,utilization,at the floorplan is outside)
+
+	@echo "layout-faults: die widened"
+	@echo 'read_db $(RESULTS)/2_floorplan.odb; set block [ord::get_db_block]; set die [$$block getDieArea];' \
+	  '$$block setDieArea [odb::Rect wide 0 0 [expr {[$$die xMax] + [$$block micronsToDbu 10]}] [$$die yMax]];' \
+	  'write_db $(FAULTS_DIR)/die_widened.odb' | $(OPENROAD) -no_init -no_splash -exit > $(FAULTS_DIR)/die_widened.log 2>&1; \
+	  $(ODB_PYTHON) scripts/utilization.py --floorplan $(FAULTS_DIR)/die_widened.odb --final $(RESULTS)/6_final.odb \
+	  --result $(FAULTS_DIR)/die_widened.result >> $(FAULTS_DIR)/die_widened.log 2>&1; \
+	  $(call caught,die_widened,utilization,not the frozen)
 
 	@echo "layout-faults: SLVT swapped"
 	@$(PYTHON) tests/faults/slvt_swapped.py $(RESULTS)/6_final.v $(FAULTS_DIR)/slvt_swapped.v \
@@ -123,7 +133,8 @@ layout-faults:
 	  $(PYTHON) scripts/clock_tree_report.py --odb $$missing/6_final.odb --spef $$missing/6_final.spef \
 	  $(foreach mode,$(CHECK_MODES),--mode $(mode)) --work $(FAULTS_DIR)/missing_views --result $(FAULTS_DIR)/missing_views.result \
 	  > $(FAULTS_DIR)/missing_views.log 2>&1; \
-	  $(ODB_PYTHON) scripts/utilization.py $$missing/6_final.odb >> $(FAULTS_DIR)/missing_views.result 2>/dev/null; \
+	  $(ODB_PYTHON) scripts/utilization.py --floorplan $$missing/2_floorplan.odb --final $$missing/6_final.odb \
+	  >> $(FAULTS_DIR)/missing_views.result 2>/dev/null; \
 	  $(PYTHON) scripts/slvt_share.py $$missing/6_final.v >> $(FAULTS_DIR)/missing_views.result 2>/dev/null; \
 	  $(PYTHON) scripts/scan_shift_sim.py --netlist $$missing/6_final.v --chains $$missing/scan_chains.txt \
 	  --top $(CHECK_TOP) --work $(FAULTS_DIR)/missing_views >> $(FAULTS_DIR)/missing_views.result 2>/dev/null; \
