@@ -38,7 +38,6 @@ and M2 spacing between the supply rails and the clock trunk's double-width
 nets (``clock_root_out``, ``clock_repeater1_out``, ``clock_branch0_2_out``
 and ``core_clk``), three are "Rect Only" on M5 of one tree net
 (``delaynet_34_core_clk``). The ECO did not change the trunk nets, so the
-router moved their wires while it cleared its own; the small test design of
-the flow's development showed the same on ``clock_root_out``. The 9 "Rect
+router moved their wires while it cleared its own. The 9 "Rect
 Only" markers that the routed stage left on the trunk were cleared in the
 same pass. All 13 stand in sign-off's routing check.

@@ -2,6 +2,7 @@ run,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utiliza
 power_grid_m8,floorplan (PDN-0179),,,,,,14034.5,93819,52.2,power_grid_m8.rst
 place_stall,global placement (stopped),,,,,,,,,place_fanout.rst
 place_endcaps,detailed placement (DPL-0033),,,,,,,,,place_keepout.rst
+cts_trunk_trial,clock tree (placement estimates; no repair or routing),,,,,,,,,cts_trunk_trial.rst
 place_ripple,detailed placement (timing read at global placement),-0.343,-314.127,-0.018,,,16085.0,113721,54.8,synth_carries.rst
 place_prefix,placement,-0.120,-12.658,-0.023,,,16642.9,118178,53.8,scan_enable.rst
 place_scan_free,placement,-0.334,-3544.498,-0.022,0,,16736.1,118827,54.0,scan_enable.rst

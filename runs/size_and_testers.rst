@@ -27,8 +27,9 @@ and the flops of the banks' tail registers, hit FIFOs and flush FIFOs make up
 most of the difference.
 
 We kept ``TESTERS`` at 8. Four testers would save about 5,000 cells, still
-far from 50,000, and they lose the append rate. We built the testbench with
-the top's default set to 4 in a scratch copy and ran three runs:
+far from 50,000, and they lose the append rate. We ran the testbench three
+times with the top's ``TESTERS`` parameter (``rtl/binner.sv``) set to 4, a
+one-line change that was not kept:
 
 =====================================  ==========  ==========
 figure (per 1,000 cycles)              8 testers   4 testers
