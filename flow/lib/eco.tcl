@@ -307,13 +307,38 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets to reroute"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt
 
+# Trunk nets routed afresh
+# The incremental pass cut the wire of core_clk next to its port pin and then stopped on its connectivity check
+# (DRT-0206), so the nets with the trunk's rule lose their wires here and are routed again on their guides, as
+# in the route stage.
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set rerouted_trunk [trunk_nets]
+foreach net $rerouted_trunk {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $rerouted_trunk] trunk nets to reroute"
+
 # Detailed route
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The
-# named nets lose their wires too and the route is run once more.
+# named nets lose their wires too and the route is run once more. A connectivity stop (DRT-0206) names its net
+# only on standard output, so the trunk nets are taken again then.
 set_thread_count $route_threads
 set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
 if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
   set stuck [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
+  if {[llength $stuck] == 0 && [string match *DRT-0206* $message]} {
+    foreach net [trunk_nets] {
+      lappend stuck DRT-0206 [$net getName]
+    }
+  }
   if {[llength $stuck] == 0} {
     fail "detailed route: $message"
   }
