@@ -103,6 +103,9 @@ $(RESULTS)/3_place.png: $(STAMPS)/image
 # Later stages
 include flow/late.mk
 
+# Global placement alone, for the landing checks
+include flow/ci.mk
+
 # Sign-off: the command beside the project's own layout checks and the read-back of the hand-off views
 # Both parts always run, so that every miss is reported, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
