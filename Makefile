@@ -112,8 +112,8 @@ include flow/ci.mk
 SIGNOFF_FLAGS ?=
 
 # Memory for the detailed router
-# The router held 43.9 GiB at its peak on this block (the post-route ECO's pass), whatever the thread count,
-# so a machine with less memory and swap together would be stopped by the kernel hours into the run.
+# The router held 46,534 MB (45.4 GiB) at its peak on this block, in the post-route ECO of run signoff_release
+# on 8 threads, so a machine with less memory and swap together would be stopped by the kernel hours into the run.
 ROUTE_MEMORY_GIB := 46
 ifneq ($(filter signoff route eco,$(MAKECMDGOALS)),)
   MACHINE_MEMORY_GIB := $(shell awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo)

@@ -39,9 +39,9 @@ the run that gave them.
    * - DR-4
      - A trunk at the default clock-wire RC reached about 417 ps of insertion at the top of the east channel, over the 350 ps cap.
      - serious
-     - Scripted M7 trunk with a double-width rule and BUFx12f repeaters about every 150 um, 150 ps at SS.
-     - insertion and skew on the routed layout at every corner (``make signoff``)
-     - missed on the first routed pass: 469.9 ps of insertion and 92.2 ps of skew at SS (``make layout-checks``, run ``signoff_first``); the trunk repeaters are now SLVT BUFx16f and the gates are cloned
+     - Scripted trunk of SLVT BUFx16f repeaters at most 130 um apart, kept on M6 and M7 with a double-spacing rule, each clock gate on its nearest tap, hand-placed drivers for the gates and ungated registers, trees built only below them, and early branches padded with delay buffers.
+     - insertion and skew on the routed layout at every corner and mode (``make signoff``)
+     - met in run ``signoff_release``: 344.7 ps of insertion and 56.2 ps of skew at SS, 285.1 and 50.0 ps at TT, 255.0 and 48.1 ps at FF, the same in scan shift (``make layout-checks``); missed before in ``signoff_first`` (469.9 and 92.2 ps) and ``signoff_second`` (475.0 and 87.1 ps)
    * - DR-5
      - A core reset with W 41 accepted ahead of AW 41 left the L2 pairing the next frame's first address with the stale W, and 40 stale responses corrupted the count.
      - serious

@@ -9,11 +9,9 @@ east edge, and is programmed over AHB-Lite on the south edge. The ports and
 registers are specified in the Tile binner interface document. These notes
 give what the chip needs around the block.
 
-Figures of the layout come from the last full run, ``signoff_second`` in the
+Figures of the layout come from the release run, ``signoff_release`` in the
 run table, whose final database also gave the hand-off views described at
-the end. That run is not signed off (see the README's open items), and the
-clock tree is being rebuilt, so the clock figures will change with the
-release run. Fields marked **[RELEASE RUN]** are filled from that run.
+the end. That run is not signed off, and the README lists what it missed.
 
 Clocks
 ------
@@ -37,13 +35,13 @@ within 0.2 ps of the mean latency of all the block's registers (macros left
 out, early and late arrival averaged) at every corner (``-reference_pin`` in
 the SDC). The chip must therefore deliver each clock to the block's pin
 earlier than to the flops that exchange data with the block, by that mean
-latency, here from the routed database of run ``signoff_second``:
+latency, here from the routed database of run ``signoff_release``:
 
 =================  ===========  ===========  ===========
 clock              SS           TT           FF
 =================  ===========  ===========  ===========
-core_clk, mean     403.8 ps     334.4 ps     299.5 ps
-fabric_clk, mean   128.8 ps     106.4 ps     95.4 ps
+core_clk, mean     292.2 ps     237.2 ps     209.2 ps
+fabric_clk, mean   124.7 ps     100.8 ps     88.6 ps
 =================  ===========  ===========  ===========
 
 The spread around the mean, which the chip sees as part of each port's
@@ -54,22 +52,22 @@ parasitics and the 5 % late derate:
 ==============  ======  ==============  ==============  =========  ==================
 clock           corner  latest arrival  earliest        skew       macro clock pins
 ==============  ======  ==============  ==============  =========  ==================
-core_clk        SS      475.0 ps        387.9 ps        87.1 ps    403.7 to 470.3 ps
-core_clk        TT      397.9 ps        322.2 ps        75.7 ps    328.9 to 390.6 ps
-core_clk        FF      359.7 ps        289.0 ps        70.7 ps    290.7 to 350.2 ps
-fabric_clk      SS      146.8 ps        130.8 ps        16.0 ps    none
-fabric_clk      TT      122.2 ps        107.2 ps        15.0 ps    none
-fabric_clk      FF      109.7 ps        95.3 ps         14.4 ps    none
+core_clk        SS      344.7 ps        288.5 ps        56.2 ps    310.6 to 344.7 ps
+core_clk        TT      285.1 ps        235.1 ps        50.0 ps    249.6 to 285.1 ps
+core_clk        FF      255.0 ps        206.9 ps        48.1 ps    218.2 to 255.0 ps
+fabric_clk      SS      142.8 ps        129.5 ps        13.3 ps    none
+fabric_clk      TT      116.9 ps        104.0 ps        12.8 ps    none
+fabric_clk      FF      103.7 ps        90.9 ps         12.9 ps    none
 ==============  ======  ==============  ==============  =========  ==================
 
-The same figures hold in scan shift. Against the specification's limits of
-350 ps and 80 ps, the core clock misses insertion at every corner and skew at
-SS in this run. Release run: **[RELEASE RUN: latest, earliest, skew and mean latency of both
-clocks at SS, TT and FF]**.
+The same figures hold in scan shift. Both clocks meet the specification's
+limits of 350 ps and 80 ps at every corner, the core clock's insertion at SS
+with 5.3 ps to spare. Note that the latest core clock pins are those of the
+bank macros.
 
 The Liberty models give the clock pins' latency without derate as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 349.4 to
-447.5 ps at SS, 291.3 to 375.6 ps at TT, 261.8 to 340.0 ps at FF, rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 259.7 to
+323.4 ps at SS, 211.3 to 268.2 ps at TT, 186.5 to 240.4 ps at FF, rising
 edge). The block assumes 35 ps of setup and 8 ps of hold uncertainty on both
 clocks, and its own constraints drive both clock pins like a BUFx8 of the
 kit.
@@ -144,7 +142,7 @@ port falls in the last row, which gives 4 ns of the 10 ns period outside.
 
 Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
 deep on the outline, at a pitch of 0.096 um or more. Spans are given between
-pin centres, from the final layout of run ``signoff_second``:
+pin centres, from the final layout of run ``signoff_release``:
 
 =======  =====  =====  ======================  ===================================================
 edge     layer  pins   span                    ports
@@ -187,7 +185,7 @@ ties ``scan_en`` and ``test_mode`` to 0. ``scan_out`` is 0 in the RTL, and
 the chains exist only in the hand-off netlists.
 
 The kit's scan flop has only an inverted output, so a chain inverts when it
-passes through an odd number of them. The chains of run ``signoff_second``:
+passes through an odd number of them. The chains of run ``signoff_release``:
 
 =========  ==========  ======  ==========
 chains     clock       flops   inverting
@@ -219,21 +217,21 @@ placed over each macro, each channel and the rows between them, and one
 In a hierarchy the static IR limit is shared between the levels, because
 their drops add. The block's share is 2.5 % of the supply per rail, measured
 from its M9 pins down to the cells. Sign-off's IR check of run
-``signoff_second``, fed over the M9 pins, gave:
+``signoff_release``, fed over the M9 pins, gave:
 
 ======  ============  =========================================
 rail    drop          worst place
 ======  ============  =========================================
-VDD     2.32 %        16.3 mV, a queue register near (50.0, 38.1) um
-VSS     2.18 %        15.3 mV, a clock buffer near (195.8, 116.6) um
+VDD     1.99 %        13.9 mV, a clock driver near (49.2, 59.1) um
+VSS     1.47 %        10.3 mV, a clock buffer near (195.8, 167.9) um
 ======  ============  =========================================
 
 The check ran at TT (0.7 V). Sign-off's power check of the same run gives
-73.5 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
-and 17.6 mW in the clock network. The drop of the chip's grid down to the M9
+72.6 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
+and 16.7 mW in the clock network. The drop of the chip's grid down to the M9
 straps adds to the block's, so the chip's budget per rail must hold both.
 For example, a chip that allows 2.5 % per rail from its bumps to the cells
-leaves its own grid 0.18 % on VDD above this block.
+leaves its own grid 0.51 % on VDD above this block.
 
 SRAM timing
 -----------
@@ -250,7 +248,7 @@ Throughput and latency
 ----------------------
 
 The bench measures these figures on the RTL in the sign-off run
-(``signoff_second``, bench check), over a window after the pipeline fills and
+(``signoff_release``, bench check), over a window after the pipeline fills and
 before the flush, with the AXI slave ready every cycle:
 
 =====================================================  ============  ==========
@@ -314,16 +312,17 @@ view                         how it is produced                          how it 
                              routed tree; times in ps
 ===========================  ==========================================  ==========================================
 
-Read with the hand-off netlist and SPEF in OpenSTA at SS, the functional SDC
-gives a worst setup slack of +25.44 ps, which is sign-off's +25.4 ps of run
-``signoff_second``. The check passed on the views rebuilt from that run's
-final database. It failed on the views as that run first built them (LEF
-obstructions, netlist with SLVT fill cells, a Liberty syntax error in every
-model, no scan shift SDC), and on a damaged copy of the new views (a pin and
-the M7 obstruction taken out of the LEF, the TT model deleted, a ``source``
-line added to the functional SDC) it failed on exactly those three views. For the chip's own sign-off we recommend flat timing
-with the netlist, SPEF and SDC, and the Liberty models for planning and the
-chip's tree.
+``make handoff-check`` passed on the views of the release run
+(``signoff_release``), with all 16 of its checks. Read with the hand-off
+netlist and SPEF in OpenSTA, the functional SDC links and gives the block's
+own timing. The check was also seen to fail on the views as an earlier run
+first built them (LEF obstructions, netlist with SLVT fill cells, a Liberty
+syntax error in every model, no scan shift SDC), and on a damaged copy of
+the views (a pin and the M7 obstruction taken out of the LEF, the TT model
+deleted, a ``source`` line added to the functional SDC), where it failed on
+exactly those three views. For the chip's own sign-off we recommend flat
+timing with the netlist, SPEF and SDC, and the Liberty models for planning
+and the chip's tree.
 
 A Liberty model's port figures are written with the port delays, loads,
 derates and clock uncertainty of its SDC set aside. We compared them with the
@@ -332,18 +331,16 @@ driver, no derate, no uncertainty), on nine ports at every corner: the setup
 and hold arcs of ``prim_valid``, ``prim_data[0]``, ``prim_data[127]``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``ahb_sel``,
 ``ahb_addr[0]`` and ``ahb_wdata[31]``. The tolerance is 2 ps, and all 54
-figures agreed to within 0.1 ps, the models' rounding. The comparison ran on
-the views rebuilt from the final database of run ``signoff_second``.
+figures of the release run's views agreed to within 0.1 ps, the models'
+rounding.
 
 The models do not carry the block's 5 % OCV. Under sign-off's conditions
-(5 % OCV and a BUFx2 driving each input) the same paths need up to 68.4 ps
-more setup (``prim_data[0]`` at SS) and up to 29.1 ps more hold
-(``axi_bvalid`` at SS), so a chip that times the block by its models keeps
+(5 % OCV and a BUFx2 driving each input) the same paths need up to 56.4 ps
+more setup (``prim_valid`` at SS) and up to 28.9 ps more hold
+(``ahb_addr[0]`` at SS), so a chip that times the block by its models keeps
 that much margin on these ports. The reset pins' setup arcs come from the
 block's ``set_max_delay`` bounds, less the clock latency, and are no timing
-requirement, because both resets are asynchronous. Release run: **[RELEASE
-RUN: make handoff-check result and the model comparison on the release
-views]**.
+requirement, because both resets are asynchronous.
 
 The SS corner is 0.63 V at 100 C and is used for setup, FF is used for setup
 and hold, and TT (0.7 V) for power and IR drop.

@@ -542,12 +542,12 @@ none removed that serves the function:
 ==============================  ==============  ========  =====================
 stage                           planned         measured  run
 ==============================  ==============  ========  =====================
-synthesized                     about 110,000   110,194   ``signoff_second``
-after placement                 about 120,000   119,521   ``place_stitched``
-after the clock tree            about 127,000   127,429   ``cts_slvt``
-routed, after the post-route    about 128,000   128,241   ``eco_first``
+synthesized                     about 110,000   110,194   ``signoff_release``
+after placement                 about 120,000   118,638   ``signoff_release``
+after the clock tree            about 127,000   124,682   ``signoff_release``
+routed, after the post-route    about 128,000   125,346   ``signoff_release``
 ECO
-scan flops                      about 16,200    16,234    ``eco_first``
+scan flops                      about 16,200    16,234    ``signoff_release``
 ==============================  ==============  ========  =====================
 
 Each unit was synthesized alone (Yosys, ASAP7 LVT at SS), as recorded in the
@@ -685,5 +685,9 @@ of its margin is the clock skew that ideal clocks do not show, and the tree
 repair sees it. A 145 ps target at placement would spend area on paths that
 the tree does not slow.
 
-The margins come from databases whose clock trunk was on M4 and M5. They are
-measured again on the first full run with the tree on M6 and M7.
+The margins come from databases whose clock trunk was on M4 and M5. On the
+release run (``signoff_release``), the first with the fitted values in every
+stage and the tree on M6 and M7, each margin covered all of the 1,000 worst
+endpoints, and 84, 62 and 23 ps would have covered 95 %. The fitted C missed
+its 90th-percentile limit again there (22.6 % for the values in use, 22.1 %
+refitted), with the same cause.

@@ -1,48 +1,37 @@
 RC correlation
 ==============
 
-These figures come from run signoff_second and will be replaced by those of
-the release run. The correlation script read that run's routed database and
-its OpenRCX SPEF (``6_final.spef``, SS) and fitted one R and one C per layer
-to every net over 50 um routed on the default rules, 3,722 nets of which 138
-are clock nets::
+The correlation script read the routed database of the release run
+(``signoff_release``) and its OpenRCX SPEF (``6_final.spef``, SS) in
+``make layout-checks``, and fitted one R and one C per layer to every net
+over 50 um routed on the default rules, 4,030 nets of which 123 are clock
+nets. Three nets on the trunk's rule were left out. Every pre-route stage of
+that run used the values of ``flow/binner/parasitics.tcl``, which the script
+had generated from run signoff_second::
 
-    python3 flow/lib/correlate.py --results build/binner --run signoff_second \
-      --write-parasitics flow/binner/parasitics.tcl
+    python3 flow/lib/correlate.py --results build/binner
 
-The stages of that run still used the kit's values. The fit is now the
-generated ``flow/binner/parasitics.tcl``, which every pre-route stage reads.
+The file was not refitted to the release run, so that the stages of the next
+run use the same values as this one's.
 
 Per-layer values
 ----------------
 
-Errors are of the nets that run mostly on each layer, as median and 90th
-percentile of the absolute error in percent.
+=====  =======  ==========  ==========  ==========  ==========
+layer  share %  R in use    R fitted    C in use    C fitted
+=====  =======  ==========  ==========  ==========  ==========
+M2     9.7      0.03164     0.03129     0.1564      0.1570
+M3     25.4     0.03161     0.03168     0.1471      0.1485
+M4     32.0     0.01808     0.01809     0.1718      0.1730
+M5     12.2     0.01908     0.01906     0.1478      0.1591
+M6     19.1     0.01196     0.01197     0.1637      0.1558
+M7     1.7      0.01258     0.01273     0.1640      0.1221
+=====  =======  ==========  ==========  ==========  ==========
 
-=====  ======  ==========  =========  ===========  ===========  =========  ===========  ===========
-layer  nets    R kohm/um   C fF/um    R kit err    R fit err    C fF/um,   C kit err    C fit err
-                                                                kit
-=====  ======  ==========  =========  ===========  ===========  =========  ===========  ===========
-M2     144     0.03164     0.1564     15.8 / 48.2  0.5 / 5.4    0.1845     13.2 / 39.2  5.6 / 23.9
-M3     1,203   0.03161     0.1471     10.8 / 14.3  0.4 / 0.8    0.1540     8.0 / 19.8   5.5 / 14.1
-M4     1,189   0.01808     0.1718     11.2 / 13.6  0.2 / 0.5    0.1894     10.0 / 31.6  9.0 / 23.4
-M5     558     0.01908     0.1478     2.9 / 7.3    0.1 / 0.4    0.1716     11.8 / 45.7  13.6 / 31.6
-M6     610     0.01196     0.1637     0.7 / 7.0    0.2 / 0.4    0.1761     11.5 / 31.6  11.7 / 25.7
-M7     18      0.01258     0.1640     0.6 / 1.0    0.2 / 0.3    0.1470     17.6 / 29.9  17.4 / 32.0
-=====  ======  ==========  =========  ===========  ===========  =========  ===========  ===========
-
-M1, M8 and M9 keep the kit's values. M7 carries 0.6 % of the wire, so its
-value is weak. The wires before global routing get these values:
-
-=======  ==========  =========  ==========================================
-wire     R kohm/um   C fF/um    basis
-=======  ==========  =========  ==========================================
-signal   0.02189     0.1595     layers weighted by signal nets over 50 um
-                                (kit 0.03232 and 0.1733)
-clock    0.01229     0.1639     M6 and M7, 47 % horizontal and 53 %
-                                vertical as in the routed tree (kit: the
-                                M5 value, 0.01930 and 0.1716)
-=======  ==========  =========  ==========================================
+R is in kohm/um and C in fF/um. M1, M8 and M9 carry too little signal wire
+to fit and keep the kit's values. With the trunk on M6 and M7, M7 now
+carries 1.7 % of the wire, and its C came out 26 % below the value in use,
+which rested on 18 nets.
 
 Against the limits
 ------------------
@@ -50,44 +39,48 @@ Against the limits
 The script's table::
 
     values                R median %  R 90th %  C median %  C 90th %
-    in use                      10.0      13.8         9.8      29.7
-    fitted                       0.2       0.7         8.3      23.7
-    fitted, other half           0.2       0.7         8.4      23.7
-    fitted, clock nets           0.4       0.9        12.9      36.2
-    fitted, wide nets            0.6       1.4        38.4      88.1
+    in use                       0.2       0.7         8.5      22.6
+    fitted                       0.2       0.7         8.3      22.1
+    fitted, other half           0.2       0.7         8.5      22.8
+    fitted, clock nets           0.4       1.0        11.4      28.6
+    fitted, wide nets            0.2       1.0        25.0      36.2
 
-"in use" is the kit's values here. The held-back half is every second net in
-database order. Each half is fitted alone and judged on the other, and the
-worse figure is shown. R meets both limits, C meets the median limit and
-misses the 90th percentile (23.7 % against 20 %). The four wide nets are the
-trunk's double-width nets and are left out of the fit.
+R meets both limits. C meets the median limit and misses the 90th
+percentile, in use (22.6 %), fitted (22.1 %) and on the held-back half
+(22.8 %), against 20 %. The clock value (M6 and M7, 0.01237 kohm/um and
+0.1381 fF/um fitted) is 12.7 % off at the median and 29.4 % at the 90th
+percentile on the 80 tree nets over 50 um.
 
 Cause of the C tail
 -------------------
 
-The tail does not depend on length (the 90th percentile is about 24 % in
-every band from 50 to 150 um, and 18 % on the 50 nets beyond) and only partly
-on layer. It follows the share of each net's
-extracted C that is coupling to other nets, which is set by how many
-neighbours the net has::
+As in run signoff_second, the tail follows the share of each net's
+extracted C that is coupling to other nets, not its length or layer::
 
     group                               nets  signed median %  90th %  C fF/um  in tail
-    coupling 0.00 to 0.40                284            +27.3    55.5    0.124      161
-    coupling 0.40 to 0.55               1230             +2.6    19.7    0.151       80
-    coupling 0.55 to 0.70               1507             -4.1    14.2    0.166       12
-    coupling 0.70 to 1.00                701            -16.3    26.3    0.195      119
-    within 3 um of a macro, 20 %+        762             -7.4    24.2    0.170       85
-    over a macro, 30 %+                  464             -3.9    35.3    0.165       93
+    coupling 0.00 to 0.40                366            +20.0    45.4    0.129      163
+    coupling 0.40 to 0.55               1272             +3.5    18.7    0.151       79
+    coupling 0.55 to 0.70               1748             -4.8    14.5    0.168       29
+    coupling 0.70 to 1.00                644            -15.8    25.8    0.194      132
+    within 3 um of a macro, 20 %+        897             -8.0    24.2    0.170      119
+    over a macro, 30 %+                  422             -5.5    28.8    0.165       91
 
-Sparse nets are estimated high and dense ones low, and the two ends hold 280
-of the 372 nets in the tail. The dense nets run along the bank macros' pin
-edges and in the channels, and the sparse ones over the macros and in the
-south band near the queue macro's keep-out. We also fitted, on the 3,584
-signal nets among them, per-layer C with terms for vias, pin count, length near or over a macro and
-the bank row against the south band. The best gave 21.2 %, and a fit that
-minimizes the 90th percentile directly gave 22.2 %. The estimator takes only
-a value per micron for each layer, which cannot carry those terms, and none
-of the fits meets 20 % in any case. The C tail stays a miss with this cause.
+Sparse nets are estimated high and dense ones low, and the two ends hold 295
+of the 403 nets in the tail. The attempts to fit for that cause, all on the
+nets of run signoff_second, were these:
+
+=========================================================  ==============
+fit                                                        C 90th pct
+=========================================================  ==============
+one C per layer, relative error with Huber weights         23.7 %
+per-layer C with terms for vias, pin count, length near    21.2 %
+or over a macro and the bank row against the south band
+per-layer C minimizing the 90th percentile directly        22.2 %
+=========================================================  ==============
+
+None meets 20 %, and the estimator takes only a value per micron for each
+layer, which cannot carry a neighbour term. The C tail stays a miss with
+this cause.
 
 Checks of the script
 --------------------
@@ -106,7 +99,5 @@ SPEF cut off at 120 MB                     CORRELATE FAIL, "the final session fa
                                            (STA-1670 syntax error)
 =========================================  ==================================================
 
-Not checked: the fit on the release run, whose clock tree runs on M6 and M7
-with a spacing rule; the error of the clock value against those nets (the
-script prints it, 20.2 % median on this run's M4 and M5 tree); and any stage
-run with the fitted file.
+The script's own fault cases were run on the files of run signoff_second
+and were not repeated on the release run.

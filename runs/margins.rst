@@ -1,17 +1,33 @@
 Stage margins
 =============
 
-These figures come from run signoff_second and will be replaced by those of
-the release run. A stage's margin must cover the gap between the setup slack
-that the stage sees on its wire estimates and the slack at sign-off, so that
-slack minus margin is not above the extracted slack at 95 % of the 1,000
-worst endpoints.
+A stage's margin must cover the gap between the setup slack that the stage
+sees on its wire estimates and the slack at sign-off, so that slack minus
+margin is not above the extracted slack at 95 % of the 1,000 worst
+endpoints.
 
-The correlation script times the run's databases after placement
+The correlation script times the databases after placement
 (``3_place.odb``), after the tree (``4_cts.odb``) and after global routing
 (``5_1_grt.odb``) at SS with the functional constraints, each with its own
 estimate (placement or global route), and the final database with the SPEF.
-The 1,000 endpoints with the worst extracted slack run from 25.4 to 94.1 ps.
+
+Coverage on the release run
+---------------------------
+
+The release run (``signoff_release``) used the margins below, which were
+derived on run signoff_second and not on this run. Its 1,000 endpoints with
+the worst extracted slack run from 43.5 to 99.7 ps::
+
+    stage  margin ps covered % absent  stage - extracted ps  margin for 95 % ps
+    place        145     100.0      0          +39.2 median                84.1
+    cts          105     100.0      0          +32.7 median                62.2
+    route         70     100.0      0           +5.3 median                22.8
+
+Every margin covers all 1,000 endpoints, against 95 % required. The gaps
+are smaller than on signoff_second, because the stages now time their wires
+with the fitted values and the tree on M6 and M7 is closer to its estimate,
+so the next derivation should give smaller margins. We keep the margins of
+signoff_second until a second run confirms the new gaps.
 
 Derivation
 ----------
@@ -68,11 +84,11 @@ cts       105     105
 route     70      70
 ========  ======  =======
 
-Not checked
------------
+Cost of the repair targets
+--------------------------
 
-The coverage above is of the old databases timed on new values, not of a run
-made with them. The next run also moves the clock tree to M6 and M7 and
-repairs to the new targets, which changes the gaps, so its coverage must be
-read again. What the higher repair targets cost in area and run time is not
-known.
+The tree's repair to 105 ps stopped at +59 ps of setup slack on its
+estimates, and the global route's repair reached +70.0 ps. Together they
+resized 873 cells and added 55 buffers at global route. The release run's
+stages took 19 minutes for the tree and 29 minutes for the global route, on
+8 threads.

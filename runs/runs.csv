@@ -19,3 +19,8 @@ signoff_first,sign-off of the first routed pass,0.033,0.0,-0.008,0,16946,18543.6
 route_thin_stacks,detailed route (clean checkout; two-cut supply stacks; global-route estimates),-0.008,-0.008,-0.001,0,9,18542.6,127828,57.1,power_grid_stacks.rst
 eco_first,post-route ECO (extracted; slew, clock-pin slew and hold),0.025,0.0,0.007,0,13,18585.3,128241,57.2,eco_first.rst
 signoff_second,sign-off of make signoff from a clean checkout,0.025,0.0,0.003,0,13,18585.3,128241,57.2,signoff_second.rst
+ci_before,placement (CI rehearsal before the change),0.041,0.0,-0.022,0,,17047.4,118638,54.4,ci_time.rst
+ci_global_place,global placement (CI rehearsal; chains stitched),-0.077,-2.694,-0.023,,,17027.3,118520,54.4,ci_time.rst
+release_route,detailed route of the release run (global-route estimates),0.070,0.0,0.005,0,0,18372.1,125270,56.8,signoff_release.rst
+release_eco_stop,post-route ECO (stopped on DRT-0206 at core_clk),,,,,,,,,signoff_release.rst
+signoff_release,release run: make signoff from a fresh clone (ECO and after at the next commit),0.0435,0.0,-0.0031,0,0,18380.1,125346,56.9,signoff_release.rst

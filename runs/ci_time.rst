@@ -1,0 +1,125 @@
+CI: global placement in place of the placement stage
+====================================================
+
+``.ci/run`` ran the whole placement stage (``make place``), with its
+repairs, detailed placement, setup repair and timing report, after the bench
+groups of the sign-off command. The requirements ask CI for the flow only
+through global placement, so CI now runs ``make global-place`` instead. It
+takes the placement stage's own steps up to global placement (port buffers,
+the fanout trees before placement and timing-driven global placement), then
+stitches the scan chains, from the floorplan database to a database of its
+own in ``build/binner/global/``. It fails on a constraint that matches
+nothing when the SDC is read, on a supply pin without a net, on an illegal
+macro and on an unconstrained endpoint, with the procedures that the other
+stages use. The early sign-off, the floorplan and scan check and its fault
+run read that database. The chains are stitched because the floorplan check
+holds them to their targets, and the placement stage stitches them at the
+same point.
+
+The buffers that placement adds get their supply nets only when the
+connection rules are applied again, which the routing stage does. The first
+run of the new script therefore stopped on them:
+
+.. code-block:: text
+
+   supply: place19210/VSS has no supply net
+   FLOW FAIL: 16670 supply pins are unconnected
+
+The script now applies the rules before it checks every supply pin. On a
+copy of the floorplan database without the VDD rule it fails as it should::
+
+    supply: place24562/VDD has no supply net
+    FLOW FAIL: 8335 supply pins are unconnected
+
+The bench groups now run in the background beside the flow, on two threads
+each, and the early sign-off gets all four once the bench is done. The flow
+is mostly single-threaded. Of the 10 min 33 s that the new script took on
+two threads of an idle machine, the fanout trees before placement took
+3 min 20 s and the two timing-driven repairs inside global placement
+5 min 13 s. Four threads saved only about a minute.
+
+The reset run's fault case had printed assertion messages until its 300 s
+time-out, some 17 million lines, and the fault step copied all of them into
+the CI log. The step now keeps the first megabyte, and closing the pipe
+ends the simulation at once, after the X reports that the step looks for.
+
+Rehearsal
+---------
+
+Commit f86b346 was cloned afresh, with no ``build`` folder, and
+``.ci/run`` ran under ``env -i`` with an empty ``HOME`` (run
+``ci_global_place``). Every step passed::
+
+    7 passed, 0 failed in 19 min 11 s
+
+==============================================  ============
+step                                            time
+==============================================  ============
+packages                                        4 s
+synthesis                                       1 min 44 s
+floorplan                                       39 s
+power grid                                      2 min 17 s
+global placement, stitching and checks          11 min 17 s
+bench sign-off, beside the flow                 9 min 38 s
+early sign-off on the global placement          2 min 39 s
+floorplan and scan check                        8 s
+the same on a misplaced copy (must fail)        10 s
+four-state reset run                            4 s
+the same with a stuck synchronizer (must fail)  4 s
+total                                           19 min 11 s
+==============================================  ============
+
+The bench sign-off gave design, bench, coverage and mutants PASS (mutants
+575 s) and lock N/A, since a fresh clone has no copies to compare. The early
+sign-off passed placement (taps), constrained, exceptions and sdc. The
+floorplan check passed all ten items on the global placement, with 54.4 %
+utilization against 53 % within 2 points, and 16 chains of 292 to 1,063
+flops. A second rehearsal, of the commit that adds only this record
+and the README lines, passed every step in 18 min 38 s with the same
+figures.
+
+The earlier ``.ci/run`` of commit 524d173 ran the same way on the same
+machine, with ``FLOW_HOME`` given, since that script did not set it (run
+``ci_before``). It also passed every step, in 29 min 55 s, and its
+placement reached +41 ps of setup slack at SS.
+
+==================================  ======================  ======================
+figure                              before                  after
+==================================  ======================  ======================
+total                               29 min 55 s             19 min 11 s
+bench sign-off                      4 min 41 s, 4 threads,  9 min 38 s, 2 threads,
+                                    before the flow         beside the flow
+synthesis, floorplan, power grid    3 min 36 s, 4 threads   4 min 40 s, 2 threads
+placement                           12 min 54 s, whole      11 min 17 s, global
+                                    stage, then 43 s of     placement, stitching
+                                    congestion report       and checks
+early sign-off                      2 min 13 s              2 min 39 s
+reset fault run                     5 min (time-out)        4 s
+CI log                              813 MB                  26 kB
+==================================  ======================  ======================
+
+Both runs gave the same global placement (403 iterations, the same
+wirelength at each timing-driven repair), so CI places the block as the
+placement stage does. Global placement itself took 8 min 19 s of the earlier
+run's placement stage, on four threads with nothing beside it.
+
+Not run in CI
+-------------
+
+CI no longer runs the placement stage's tie and electrical repair, detailed
+placement and check_placement, setup repair, the SLVT share limit at
+placement, the placement timing report, the congestion report and the
+picture. ``make place`` and ``make signoff`` still run them. At global
+placement the block has -77 ps of setup slack at SS on the wire estimates
+(TNS -2.7 ns, 118,520 cells), which CI does not judge, because slack is
+judged only by the whole sign-off run after the clock tree. The early
+sign-off judges taps only, since 861 cells are not yet on a row.
+
+Rehearsal with every repair freeing scan_en
+-------------------------------------------
+
+The flow change that frees ``scan_en`` in every repair also moves the
+procedure into the common library, which the global placement script now
+calls. ``.ci/run`` ran again on a fresh clone of that commit with an empty
+``HOME``, beside the release run's sign-off, and passed all 7 steps in
+17 min 46 s (global placement 14 min 49 s on two threads of a busy machine).
