@@ -1,7 +1,8 @@
 # Binner post-route ECO settings
 
-# Hold is repaired on extracted wires, so the margin only covers the rerouting of the repaired nets.
-set eco_hold_margin 8
+# Hold is repaired on extracted wires, so the margin only covers the rerouting of the repaired nets and of the
+# trunk. The reroute took 11.1 ps off the worst hold slack at FF in run signoff_release, from +8.0 to -3.1 ps.
+set eco_hold_margin 15
 
 # Slew and capacitance are repaired to 10 % under the limits. The repair judges them on its own wire estimates,
 # and without a margin it left 33 pins between 320 and 342 ps at SS on the extracted block.

@@ -90,6 +90,17 @@ proc set_repair_limits {} {
   set_max_fanout $::max_fanout [current_design]
 }
 
+# Scan enable
+# The functional SDC holds scan_en at 0, and repair skips a constant net, so its 16,000 sinks would stay on one
+# net. Every repair frees it and holds it again for timing, where shift paths have no budget. The clock tree
+# stage adds gate clones after placement, and their scan enable pins would otherwise hang on one buffer.
+proc repair_with_scan_enable_free {args} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $scan_enable]
+}
+
 # Unconstrained endpoints, unclocked registers, clocks on one register, loops and generated clocks
 proc check_constrained {report} {
   set errors [sta::check_timing_cmd 0 0 1 1 1 1 1]

@@ -266,7 +266,7 @@ utl::teeFileEnd
 # The hold margin covers the difference between placement estimates and extracted wires at the fast corner.
 set hold_margin 10
 source $::env(BLOCK_DIR)/margins.tcl
-repair_design
+repair_with_scan_enable_free
 repair_timing -setup -hold -setup_margin $repair_margin(cts) -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 utl::teeFileBegin $::env(REPORTS)/4_check_placement.rpt

@@ -134,7 +134,7 @@ remove_fillers
 global_route -start_incremental
 
 # Data slew and capacitance
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_with_scan_enable_free -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Clock pin slew
 # A leaf driver that gives a register clock pin more than the target at TT is first sized up along the tree's

@@ -9,11 +9,8 @@ set_repair_limits
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 
 # Port buffers and fanout trees
-# These repeat the placement stage's, which frees scan_en for its repair and holds it again after.
 buffer_ports -inputs -outputs
-unset_case_analysis [get_ports $scan_enable]
-repair_design -pre_placement -buffer_gain $buffer_gain
-set_case_analysis 0 [get_ports $scan_enable]
+repair_with_scan_enable_free -pre_placement -buffer_gain $buffer_gain
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density \

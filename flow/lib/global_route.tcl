@@ -29,7 +29,7 @@ utl::teeFileEnd
 # Repair on global-route parasitics
 set hold_margin 10
 source $::env(BLOCK_DIR)/margins.tcl
-repair_design
+repair_with_scan_enable_free
 repair_timing -setup -hold -setup_margin $repair_margin(route) -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement

@@ -10,16 +10,6 @@ set_repair_limits
 # Routing layers, kept in the database for the estimates and every later stage
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 
-# Scan enable
-# The functional SDC holds scan_en at 0, and repair skips a constant net, so its 16,000 sinks would stay on one
-# net. The flow frees it for each repair and holds it again for timing, where shift paths have no budget.
-proc repair_with_scan_enable_free {args} {
-  global scan_enable
-  unset_case_analysis [get_ports $scan_enable]
-  repair_design {*}$args
-  set_case_analysis 0 [get_ports $scan_enable]
-}
-
 # Port buffers and fanout trees
 # The synchronous resets, scan_en and the set-up registers each drive thousands of pins. Gain-based buffering
 # splits them before placement, because the timing-driven placer's repair builds a Steiner tree on every one.
