@@ -134,8 +134,8 @@ would have finished without it, with about 2 GiB to spare.
 CI runs `.ci/run` from the repository root. It runs the testbench through the sign-off command beside the flow
 through global placement (`make global-place`), then the early sign-off on that database, the floorplan and
 scan check, and a four-state reset simulation, each failing check also on a damaged input, and ends with a line
-giving the passed and failed counts. It took 19 min 11 s on four threads in its rehearsal from a fresh clone
-with an empty `HOME` (`runs/ci_time.rst`). The bench alone is run with
+giving the passed and failed counts. It took 19 min 11 s on four threads in its first rehearsal from a fresh
+clone with an empty `HOME`, and 17 min 38 s on the release's final commit (`runs/ci_time.rst`). The bench alone is run with
 
     signoff run signoff/binner.toml --only lock,design,bench
 
