@@ -122,7 +122,7 @@ The flow change that frees ``scan_en`` in every repair also moves the
 procedure into the common library, which the global placement script now
 calls. ``.ci/run`` ran again on a fresh clone of that commit with an empty
 ``HOME``, beside the release run's sign-off, and passed all 7 steps in
-17 min 46 s. The final commit of the release, which adds only documents to
+17 min 46 s. The same flow on main, where only documents were added to
 it, passed all 7 again in 17 min 38 s on an idle machine. Global placement
 took 14 min 49 s and 14 min 59 s in these two runs, against 11 min 17 s in
 the first rehearsal. The cause of those 3.5 minutes was not looked into.
