@@ -33,6 +33,7 @@ CAUSES = [
     ("hold", "hold buffers and delay cells (hold*, eco_hold_*)", r"(hold\d+|eco_hold_\d+)$"),
     ("repair", "port buffers (input*, output*)", r"(input|output)\d+$"),
     ("repair", "fanout buffers at global placement (place*)", r"place\d+$"),
+    ("repair", "gain buffers before global placement (gain*)", r"gain\d+$"),
     ("repair", "slew and wire buffers (load_slew*, wire*, ...)", r"(wire|load_slew|max_cap|max_length|fanout)\d+$"),
     ("repair", "setup buffers (rebuffer*, split*, clone*)", r"(rebuffer|split|clone)\d+$"),
     ("scan", "scan port buffers (scan_in_buffer*, ...)", r"scan_(in|out)_buffer\d+$"),

@@ -48,6 +48,7 @@ proc set_parasitic_estimates {} {
 }
 
 proc open_stage {db {stage all}} {
+  set ::dont_use_stage $stage
   read_corners
   read_db $db
   apply_dont_use $stage
@@ -94,11 +95,19 @@ proc set_repair_limits {} {
 # The functional SDC holds scan_en at 0, and repair skips a constant net, so its 16,000 sinks would stay on one
 # net. Every repair frees it and holds it again for timing, where shift paths have no budget. The clock tree
 # stage adds gate clones after placement, and their scan enable pins would otherwise hang on one buffer.
+#
+# Delay cells are barred from the repair in every stage. Freed after placement for hold repair, they were taken
+# by repair_design as its smallest buffer: run signoff_release ended with 22 HB1xp67 repair buffers, four of
+# them over their 23 fF capacitance limit at sign-off.
 proc repair_with_scan_enable_free {args} {
-  global scan_enable
+  global scan_enable tech
+  set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
+  set_dont_use $delay_cells
   unset_case_analysis [get_ports $scan_enable]
   repair_design {*}$args
   set_case_analysis 0 [get_ports $scan_enable]
+  unset_dont_use $delay_cells
+  apply_dont_use $::dont_use_stage
 }
 
 # Unconstrained endpoints, unclocked registers, clocks on one register, loops and generated clocks
