@@ -177,6 +177,7 @@ def cases():
         "frame1": (60, 34, frame_one),
         "frame2": (60, 34, frame_two),
         "latency": (60, 34, [units([(170, 170), (180, 170), (170, 180)])]),
+        "first_beat": (60, 34, [units([(6, 6), (16, 6), (6, 16)])]),
         "geom60x34": (60, 34, with_reversed(rng, awkward(rng, 60, 34, 150)) + narrowing() + clipped_top(8)),
         "geom61x32": (61, 32, with_reversed(rng, awkward(rng, 61, 32, 150))),
         "geom64x32": (64, 32, with_reversed(rng, awkward(rng, 64, 32, 60))),

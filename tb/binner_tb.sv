@@ -1027,6 +1027,7 @@ module binner_tb;
   initial begin : run_reset_core
     wait (selected == 10);
     test_reset_core();
+    test_first_beat();
     test_finished = 1'b1;
   end
 

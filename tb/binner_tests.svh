@@ -547,6 +547,37 @@ task automatic test_reset_core();
   run_frame(small_id, case_size[small_id]);
 endtask
 
+// First beat after a core reset, from bank pair 0 with no other source waiting
+task automatic test_first_beat();
+  int id;
+  int bin;
+  logic [39:0] address;
+  longint unsigned beats_before;
+  load_case("first_beat", id);
+  bin = case_bins[case_bin_start[case_first[id]]];
+  pulse_core_reset(10.0);
+  recover_from_core_reset("before the first beat");
+  setup_frame(id, POOL_BASE, LARGE_POOL, HDR_BASE, ATTRIBUTES);
+  start_frame();
+  beats_before = l2.w_count;
+
+  // The fourth entry fills the bin's first beat, which must be written once and at once
+  send_prims(id, 4);
+  wait_core_cycles(40);
+  if (l2.w_count != beats_before + 1)
+    fail($sformatf("%0d beats written for the first full beat after core reset", l2.w_count - beats_before));
+  address = pool_address(bin, 0);
+  if (!l2.writer_id.exists(address[39:4]) || l2.writer_id[address[39:4]] != 4'(bin % 8))
+    fail($sformatf("first beat of bin %0d not written by bank %0d", bin, bin % 8));
+  for (int word = 0; word < 4; word++) begin
+    logic [31:0] value = read_l2(address + 40'(4 * word), "first beat after core reset");
+    if (value != expected_entries[bin][word])
+      fail($sformatf("first beat of bin %0d word %0d is %h, expected %h", bin, word, value,
+                     expected_entries[bin][word]));
+  end
+  flush_frame();
+endtask
+
 // Fabric reset alone
 task automatic test_reset_fabric();
   int traffic;

@@ -79,8 +79,6 @@ colon:
 - The post-route ECO's incremental route cut `core_clk` next to its port (DRT-0206), and the fix routes the
   trunk's nets afresh in the ECO. The utilization report leaves 964 cells of the pre-placement fanout buffers
   (`gain*`) under "other".
-- One mutant survives: the reset value of the east round-robin pointer, which only changes which source wins
-  the first arbitration after reset, an order the interface leaves free.
 - The closure asks for one `make signoff` from a single commit. The release run used two, as described above,
   and its clone was brought up between them.
 
