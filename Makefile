@@ -112,9 +112,10 @@ include flow/ci.mk
 SIGNOFF_FLAGS ?=
 
 # Memory for the detailed router
-# The router held 46,534 MB (45.4 GiB) at its peak on this block, in the post-route ECO of run signoff_release
-# on 8 threads, so a machine with less memory and swap together would be stopped by the kernel hours into the run.
-ROUTE_MEMORY_GIB := 46
+# The post-route ECO's router needed 48,164 MB (47.0 GiB) of memory and swap together at its peak in run
+# signoff_1_0 on 8 threads, and the kernel stopped the same route on a machine of 47.2 GiB without swap.
+# The limit leaves about 10 % above that peak.
+ROUTE_MEMORY_GIB := 52
 ifneq ($(filter signoff route eco,$(MAKECMDGOALS)),)
   MACHINE_MEMORY_GIB := $(shell awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo)
   ifeq ($(shell [ "$(MACHINE_MEMORY_GIB)" -ge $(ROUTE_MEMORY_GIB) ] 2>/dev/null && echo ok),)
