@@ -4,6 +4,12 @@
 # trunk. The reroute took 11.1 ps off the worst hold slack at FF in run signoff_release, from +8.0 to -3.1 ps.
 set eco_hold_margin 15
 
+# Hold buffers must leave setup this much slack on the repair's own figures. In run signoff_1_0 the repair
+# left none, and two of its delay cells (hold30794, hold30367) sat on setup paths that missed by up to 4.3 ps
+# at SS once their nets were routed. The margin is about twice the 8.5 to 11.1 ps that the ECO's route has
+# moved hold in the last two runs, since the same reroute moves setup.
+set eco_hold_setup_margin 20
+
 # Slew and capacitance are repaired to 10 % under the limits. The repair judges them on its own wire estimates,
 # and without a margin it left 33 pins between 320 and 342 ps at SS on the extracted block.
 set eco_slew_margin 10

@@ -229,7 +229,7 @@ if {[llength $left] > 0} {
 }
 
 # Hold
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # Hold leftovers
 # repair_timing can leave a few endpoints unrepaired (RSZ-0064), so each of them gets a delay cell of its own.
