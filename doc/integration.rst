@@ -9,7 +9,7 @@ east edge, and is programmed over AHB-Lite on the south edge. The ports and
 registers are specified in the Tile binner interface document. These notes
 give what the chip needs around the block.
 
-Figures of the layout come from the release run, ``signoff_release`` in the
+Figures of the layout come from the release run, ``signoff_1_0`` in the
 run table, whose final database also gave the hand-off views described at
 the end. That run is not signed off, and the README lists what it missed.
 
@@ -35,13 +35,13 @@ within 0.2 ps of the mean latency of all the block's registers (macros left
 out, early and late arrival averaged) at every corner (``-reference_pin`` in
 the SDC). The chip must therefore deliver each clock to the block's pin
 earlier than to the flops that exchange data with the block, by that mean
-latency, here from the routed database of run ``signoff_release``:
+latency, here from the routed database of run ``signoff_1_0``:
 
 =================  ===========  ===========  ===========
 clock              SS           TT           FF
 =================  ===========  ===========  ===========
-core_clk, mean     292.2 ps     237.2 ps     209.2 ps
-fabric_clk, mean   124.7 ps     100.8 ps     88.6 ps
+core_clk, mean     293.2 ps     238.0 ps     210.0 ps
+fabric_clk, mean   124.8 ps     100.9 ps     88.6 ps
 =================  ===========  ===========  ===========
 
 The spread around the mean, which the chip sees as part of each port's
@@ -52,22 +52,21 @@ parasitics and the 5 % late derate:
 ==============  ======  ==============  ==============  =========  ==================
 clock           corner  latest arrival  earliest        skew       macro clock pins
 ==============  ======  ==============  ==============  =========  ==================
-core_clk        SS      344.7 ps        288.5 ps        56.2 ps    310.6 to 344.7 ps
-core_clk        TT      285.1 ps        235.1 ps        50.0 ps    249.6 to 285.1 ps
-core_clk        FF      255.0 ps        206.9 ps        48.1 ps    218.2 to 255.0 ps
-fabric_clk      SS      142.8 ps        129.5 ps        13.3 ps    none
-fabric_clk      TT      116.9 ps        104.0 ps        12.8 ps    none
-fabric_clk      FF      103.7 ps        90.9 ps         12.9 ps    none
+core_clk        SS      342.3 ps        289.7 ps        52.6 ps    312.8 to 332.7 ps
+core_clk        TT      281.4 ps        236.0 ps        45.4 ps    251.8 to 273.5 ps
+core_clk        FF      250.9 ps        207.7 ps        43.1 ps    220.3 to 243.2 ps
+fabric_clk      SS      142.7 ps        129.4 ps        13.3 ps    none
+fabric_clk      TT      116.8 ps        104.0 ps        12.8 ps    none
+fabric_clk      FF      103.7 ps        90.8 ps         12.9 ps    none
 ==============  ======  ==============  ==============  =========  ==================
 
 The same figures hold in scan shift. Both clocks meet the specification's
 limits of 350 ps and 80 ps at every corner, the core clock's insertion at SS
-with 5.3 ps to spare. Note that the latest core clock pins are those of the
-bank macros.
+with 7.7 ps to spare.
 
 The Liberty models give the clock pins' latency without derate as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 259.7 to
-323.4 ps at SS, 211.3 to 268.2 ps at TT, 186.5 to 240.4 ps at FF, rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 260.6 to
+321.1 ps at SS, 212.1 to 264.6 ps at TT, 187.3 to 236.5 ps at FF, rising
 edge). The block assumes 35 ps of setup and 8 ps of hold uncertainty on both
 clocks, and its own constraints drive both clock pins like a BUFx8 of the
 kit.
@@ -142,7 +141,7 @@ port falls in the last row, which gives 4 ns of the 10 ns period outside.
 
 Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
 deep on the outline, at a pitch of 0.096 um or more. Spans are given between
-pin centres, from the final layout of run ``signoff_release``:
+pin centres, from the final layout of run ``signoff_1_0``:
 
 =======  =====  =====  ======================  ===================================================
 edge     layer  pins   span                    ports
@@ -185,7 +184,7 @@ ties ``scan_en`` and ``test_mode`` to 0. ``scan_out`` is 0 in the RTL, and
 the chains exist only in the hand-off netlists.
 
 The kit's scan flop has only an inverted output, so a chain inverts when it
-passes through an odd number of them. The chains of run ``signoff_release``:
+passes through an odd number of them. The chains of run ``signoff_1_0``:
 
 =========  ==========  ======  ==========
 chains     clock       flops   inverting
@@ -217,21 +216,21 @@ placed over each macro, each channel and the rows between them, and one
 In a hierarchy the static IR limit is shared between the levels, because
 their drops add. The block's share is 2.5 % of the supply per rail, measured
 from its M9 pins down to the cells. Sign-off's IR check of run
-``signoff_release``, fed over the M9 pins, gave:
+``signoff_1_0``, fed over the M9 pins, gave:
 
 ======  ============  =========================================
 rail    drop          worst place
 ======  ============  =========================================
-VDD     1.99 %        13.9 mV, a clock driver near (49.2, 59.1) um
-VSS     1.47 %        10.3 mV, a clock buffer near (195.8, 167.9) um
+VDD     1.92 %        13.5 mV, a clock driver near (49.2, 59.1) um
+VSS     1.48 %        10.3 mV, a clock buffer near (195.8, 167.9) um
 ======  ============  =========================================
 
 The check ran at TT (0.7 V). Sign-off's power check of the same run gives
 72.6 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
-and 16.7 mW in the clock network. The drop of the chip's grid down to the M9
+and 16.6 mW in the clock network. The drop of the chip's grid down to the M9
 straps adds to the block's, so the chip's budget per rail must hold both.
 For example, a chip that allows 2.5 % per rail from its bumps to the cells
-leaves its own grid 0.51 % on VDD above this block.
+leaves its own grid 0.58 % on VDD above this block.
 
 SRAM timing
 -----------
@@ -248,7 +247,7 @@ Throughput and latency
 ----------------------
 
 The bench measures these figures on the RTL in the sign-off run
-(``signoff_release``, bench check), over a window after the pipeline fills and
+(``signoff_1_0``, bench check), over a window after the pipeline fills and
 before the flush, with the AXI slave ready every cycle:
 
 =====================================================  ============  ==========
@@ -313,7 +312,7 @@ view                         how it is produced                          how it 
 ===========================  ==========================================  ==========================================
 
 ``make handoff-check`` passed on the views of the release run
-(``signoff_release``), with all 16 of its checks. Read with the hand-off
+(``signoff_1_0``), with all 16 of its checks. Read with the hand-off
 netlist and SPEF in OpenSTA, the functional SDC links and gives the block's
 own timing. The check was also seen to fail on the views as an earlier run
 first built them (LEF obstructions, netlist with SLVT fill cells, a Liberty
@@ -331,11 +330,11 @@ driver, no derate, no uncertainty), on nine ports at every corner: the setup
 and hold arcs of ``prim_valid``, ``prim_data[0]``, ``prim_data[127]``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``ahb_sel``,
 ``ahb_addr[0]`` and ``ahb_wdata[31]``. The tolerance is 2 ps, and all 54
-figures of the release run's views agreed to within 0.1 ps, the models'
-rounding.
+figures of the release run's views agreed exactly at the 0.1 ps that the
+comparison prints.
 
 The models do not carry the block's 5 % OCV. Under sign-off's conditions
-(5 % OCV and a BUFx2 driving each input) the same paths need up to 56.4 ps
+(5 % OCV and a BUFx2 driving each input) the same paths need up to 54.6 ps
 more setup (``prim_valid`` at SS) and up to 28.9 ps more hold
 (``ahb_addr[0]`` at SS), so a chip that times the block by its models keeps
 that much margin on these ports. The reset pins' setup arcs come from the

@@ -542,12 +542,12 @@ none removed that serves the function:
 ==============================  ==============  ========  =====================
 stage                           planned         measured  run
 ==============================  ==============  ========  =====================
-synthesized                     about 110,000   110,194   ``signoff_release``
-after placement                 about 120,000   118,638   ``signoff_release``
-after the clock tree            about 127,000   124,682   ``signoff_release``
-routed, after the post-route    about 128,000   125,346   ``signoff_release``
+synthesized                     about 110,000   110,194   ``signoff_1_0``
+after placement                 about 120,000   118,638   ``signoff_1_0``
+after the clock tree            about 127,000   124,688   ``signoff_1_0``
+routed, after the post-route    about 128,000   126,983   ``signoff_1_0``
 ECO
-scan flops                      about 16,200    16,234    ``signoff_release``
+scan flops                      about 16,200    16,234    ``signoff_1_0``
 ==============================  ==============  ========  =====================
 
 Each unit was synthesized alone (Yosys, ASAP7 LVT at SS), as recorded in the
@@ -685,9 +685,13 @@ of its margin is the clock skew that ideal clocks do not show, and the tree
 repair sees it. A 145 ps target at placement would spend area on paths that
 the tree does not slow.
 
-The margins come from databases whose clock trunk was on M4 and M5. On the
-release run (``signoff_release``), the first with the fitted values in every
-stage and the tree on M6 and M7, each margin covered all of the 1,000 worst
-endpoints, and 84, 62 and 23 ps would have covered 95 %. The fitted C missed
-its 90th-percentile limit again there (22.6 % for the values in use, 22.1 %
-refitted), with the same cause.
+The margins come from databases whose clock trunk was on M4 and M5. On run
+``signoff_release``, the first with the fitted values in every stage and the
+tree on M6 and M7, each margin covered all of the 1,000 worst endpoints, and
+84, 62 and 23 ps would have covered 95 %. On the release run
+(``signoff_1_0``) the placement margin covered 99.8 %, but the tree's covered
+93.8 % and global route's 20.7 %, because the post-route ECO's hold repair
+took setup slack with no margin of its own after those stages had judged
+their paths. The margins stay as derived, and the ECO now keeps 20 ps of
+setup in its hold repair. The fitted C missed its 90th-percentile limit again
+(22.8 % for the values in use, 22.2 % refitted), with the same cause.

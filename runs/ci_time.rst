@@ -126,3 +126,12 @@ calls. ``.ci/run`` ran again on a fresh clone of that commit with an empty
 it, passed all 7 again in 17 min 38 s on an idle machine. Global placement
 took 14 min 49 s and 14 min 59 s in these two runs, against 11 min 17 s in
 the first rehearsal. The cause of those 3.5 minutes was not looked into.
+
+Rehearsals for release 1.0
+--------------------------
+
+``.ci/run`` ran on a fresh clone of the release commit c0a1784 with an
+empty ``HOME``, beside the release run's placement and clock tree stages,
+and passed all 7 steps in 17 min 24 s. It ran again on commit 692b19d, which
+adds the bench check of the first flush beat and the router's new memory
+limit, beside the release run's sign-off command, and passed all 7 in 16 min 05 s.

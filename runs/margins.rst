@@ -14,20 +14,32 @@ estimate (placement or global route), and the final database with the SPEF.
 Coverage on the release run
 ---------------------------
 
-The release run (``signoff_release``) used the margins below, which were
-derived on run signoff_second and not on this run. Its 1,000 endpoints with
-the worst extracted slack run from 43.5 to 99.7 ps::
+The release run (``signoff_1_0``) used the margins below, which were derived
+on run signoff_second. Its 1,000 endpoints with the worst extracted slack
+run from -4.3 to 73.8 ps::
+
+    stage  margin ps covered % absent  stage - extracted ps  margin for 95 % ps
+    place        145      99.8      0         +102.2 median               130.9
+    cts          105      93.8      0          +80.4 median               107.7
+    route         70      20.7      0          +76.2 median                89.1
+
+The placement margin covers 99.8 %, and the tree's and global route's miss
+95 %. In run signoff_release the same margins covered every endpoint, with
+gaps of +39.2, +32.7 and +5.3 ps at the median, on extracted slack from 43.5
+to 99.7 ps. The stages saw about the same slack in both runs (global route
+ended at +70 ps setup in each), so the gaps grew by about 40 ps at the median
+after global route. The post-route ECO's hold repair, which now works to
+15 ps, put in 1,735 delay cells with no setup margin, and the worst paths at
+sign-off run through them (``runs/signoff_1_0.rst``). That is a change
+after the stages, which their margins are not meant to cover, so the
+margins stay as derived and the ECO's hold repair now keeps 20 ps of setup.
+
+Run ``signoff_release`` gave::
 
     stage  margin ps covered % absent  stage - extracted ps  margin for 95 % ps
     place        145     100.0      0          +39.2 median                84.1
     cts          105     100.0      0          +32.7 median                62.2
     route         70     100.0      0           +5.3 median                22.8
-
-Every margin covers all 1,000 endpoints, against 95 % required. The gaps
-are smaller than on signoff_second, because the stages now time their wires
-with the fitted values and the tree on M6 and M7 is closer to its estimate,
-so the next derivation should give smaller margins. We keep the margins of
-signoff_second until a second run confirms the new gaps.
 
 Derivation
 ----------

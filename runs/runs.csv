@@ -24,3 +24,6 @@ ci_global_place,global placement (CI rehearsal; chains stitched),-0.077,-2.694,-
 release_route,detailed route of the release run (global-route estimates),0.070,0.0,0.005,0,0,18372.1,125270,56.8,signoff_release.rst
 release_eco_stop,post-route ECO (stopped on DRT-0206 at core_clk),,,,,,,,,signoff_release.rst
 signoff_release,release run: make signoff from a fresh clone (ECO and after at the next commit),0.0435,0.0,-0.0031,0,0,18380.1,125346,56.9,signoff_release.rst
+release1_0_route,detailed route of release run 1.0 (global-route estimates),0.066,0.0,0.006,0,0,18369.8,125218,56.8,signoff_1_0.rst
+release1_0_eco_killed,post-route ECO (router stopped by the kernel for lack of memory),,,,,,,,,signoff_1_0.rst
+signoff_1_0,release run 1.0: make signoff from a fresh clone of c0a1784 (ECO and after restarted with swap),-0.0043,-0.0058,0.0065,0,0,18550.4,126983,57.2,signoff_1_0.rst
