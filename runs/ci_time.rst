@@ -135,3 +135,5 @@ empty ``HOME``, beside the release run's placement and clock tree stages,
 and passed all 7 steps in 17 min 24 s. It ran again on commit 692b19d, which
 adds the bench check of the first flush beat and the router's new memory
 limit, beside the release run's sign-off command, and passed all 7 in 16 min 05 s.
+On commit adab590, which records the release run, it passed all 7 in
+18 min 26 s, and its mutation check caught every mutant.

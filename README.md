@@ -127,7 +127,7 @@ CI runs `.ci/run` from the repository root. It runs the testbench through the si
 through global placement (`make global-place`), then the early sign-off on that database, the floorplan and
 scan check, and a four-state reset simulation, each failing check also on a damaged input, and ends with a line
 giving the passed and failed counts. It took 19 min 11 s on four threads in its first rehearsal from a fresh
-clone with an empty `HOME`, 17 min 24 s on the release commit and 16 min 05 s on commit 692b19d (`runs/ci_time.rst`). The bench alone is run with
+clone with an empty `HOME`, 17 min 24 s on the release commit, 16 min 05 s on commit 692b19d and 18 min 26 s on adab590 (`runs/ci_time.rst`). The bench alone is run with
 
     signoff run signoff/binner.toml --only lock,design,bench
 
