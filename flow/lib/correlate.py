@@ -274,6 +274,68 @@ def error_stats(estimates, references):
     return percentile(errors, 0.5), percentile(errors, 0.9)
 
 
+def reachable_tail(lengths, fixed, references, limit_pct, fraction=0.9, top=10.0, max_boxes=3_000_000):
+    """Decides whether any per-layer values from 0 to top put `fraction` of the nets within limit_pct of their
+    references, by a branch-and-bound search over boxes of per-layer values.
+
+    Lengths are non-negative, so within a box each net's estimate lies between the estimates at the box's low
+    and high corners, and a box in which fewer nets than needed can reach their band is dropped. A box's centre
+    is evaluated as a candidate. The answer is ("reachable", values, count) with values that meet the target,
+    ("unreachable", best values seen, their count) once no box is left, or ("undecided", ...) when more than
+    max_boxes are open at once. Returns the answer and the number of boxes evaluated."""
+    import numpy
+
+    lengths = numpy.asarray(lengths, dtype=float)
+    references = numpy.asarray(references, dtype=float)
+    fixed = numpy.asarray(fixed, dtype=float)
+    used = numpy.flatnonzero(lengths.sum(axis=0) > 0)
+    columns = lengths[:, used].T.copy()
+    weight = lengths[:, used].sum(axis=0)
+    low = (1 - limit_pct / 100.0) * references - fixed
+    high = (1 + limit_pct / 100.0) * references - fixed
+    needed = math.ceil(fraction * len(references))
+    box_low = numpy.zeros((1, len(used)))
+    box_high = numpy.full((1, len(used)), float(top))
+    best_count, best_values, evaluated = -1, None, 0
+
+    def values_of(point):
+        values = numpy.zeros(lengths.shape[1])
+        values[used] = point
+        return [float(value) for value in values]
+
+    while len(box_low):
+        kept_low, kept_high = [], []
+        for start in range(0, len(box_low), 2000):
+            lows, highs = box_low[start:start + 2000], box_high[start:start + 2000]
+            reach = ((lows @ columns <= high) & (highs @ columns >= low)).sum(axis=1)
+            centres = (lows + highs) / 2
+            estimates = centres @ columns
+            counts = ((estimates >= low) & (estimates <= high)).sum(axis=1)
+            evaluated += len(lows)
+            if counts.max() > best_count:
+                best_count, best_values = int(counts.max()), centres[counts.argmax()]
+            if best_count >= needed:
+                return ("reachable", values_of(best_values), best_count), evaluated
+            open_boxes = reach >= needed
+            kept_low.append(lows[open_boxes])
+            kept_high.append(highs[open_boxes])
+        box_low, box_high = numpy.concatenate(kept_low), numpy.concatenate(kept_high)
+        if len(box_low) > max_boxes:
+            return ("undecided", values_of(best_values), best_count), evaluated
+        if not len(box_low):
+            break
+        # Each box is halved along the layer whose span moves the estimates most.
+        axis = ((box_high - box_low) * weight).argmax(axis=1)
+        index = numpy.arange(len(box_low))
+        middle = (box_low[index, axis] + box_high[index, axis]) / 2
+        upper_low, upper_high = box_low.copy(), box_high.copy()
+        box_high[index, axis] = middle
+        upper_low[index, axis] = middle
+        box_low = numpy.concatenate([box_low, upper_low])
+        box_high = numpy.concatenate([box_high, upper_high])
+    return ("unreachable", values_of(best_values), best_count), evaluated
+
+
 def robust_fit(lengths, fixed, references, names):
     """Per-layer values that minimise the relative error, with Huber weights against outliers.
 
@@ -348,6 +410,9 @@ def main():
     if args.write_wires:
         write_wires(*args.write_wires)
         return 0
+    # The matrix products of the fit and the search take no more threads than the sessions do.
+    for name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS"):
+        os.environ.setdefault(name, str(max(1, args.threads)))
 
     work = os.path.abspath(args.work)
     results = os.path.abspath(args.results)
@@ -532,6 +597,40 @@ def main():
             failures.append(f"{name} values ({origin}): median error R {r_median:.1f} %, C {c_median:.1f} %, "
                             f"90th percentile R {r_tail:.1f} %, C {c_tail:.1f} % "
                             f"(limits {MEDIAN_LIMIT_PCT:g} and {TAIL_LIMIT_PCT:g} %)")
+
+    # Whether any per-layer values at all could meet the 90th-percentile limit on these nets
+    tails = {"R": (rows[1][1][1], [via_ohms(sample) for sample in samples], "res_ohm", 1000.0, "ohm/um"),
+             "C": (rows[1][1][3], [0.0] * len(samples), "cap_ff", 10.0, "fF/um")}
+    for quantity, (fitted_tail, fixed_part, key, top, unit) in tails.items():
+        if fitted_tail <= TAIL_LIMIT_PCT:
+            continue
+        carrying = [layer for layer in layers if any(sample[layer] > 0 for sample in samples)]
+        lengths = [[sample[layer] for layer in carrying] for sample in samples]
+        references = [sample[key] for sample in samples]
+        needed = math.ceil(0.9 * len(samples))
+        (answer, values, count), boxes = reachable_tail(lengths, fixed_part, references, TAIL_LIMIT_PCT, top=top)
+        say(f"\n{quantity}, any per-layer values from 0 to {top:g} {unit} on {' '.join(carrying)} (box search, "
+            f"{boxes} boxes): the {TAIL_LIMIT_PCT:g} % limit at the 90th percentile is {answer} on these nets; "
+            f"{needed} of {len(samples)} needed, the best values seen put {count} within it")
+        if answer == "reachable":
+            say(f"  values that reach it: " + " ".join(f"{layer} {value:.4g}" for layer, value in zip(carrying, values)))
+            continue
+        if answer == "undecided":
+            continue
+        step = math.floor(TAIL_LIMIT_PCT) + 1
+        lowest = TAIL_LIMIT_PCT
+        while step < fitted_tail:
+            (answer, values, count), boxes = reachable_tail(lengths, fixed_part, references, step, top=top)
+            say(f"  at {step} %: {answer} ({boxes} boxes, the best values seen put {count} within it)")
+            if answer != "unreachable":
+                break
+            lowest = step
+            step += 1
+        if answer == "unreachable":
+            say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} % and at most "
+                f"{fitted_tail:.1f} % (the fit)")
+        elif answer == "reachable":
+            say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} % and at most {step:g} %")
 
     # Where the C error comes from
     def c_error(sample):
