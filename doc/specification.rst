@@ -657,9 +657,14 @@ neighbours (less than 40 % of its extracted C is coupling) is estimated
 27 % high at the median, and a net packed between others (over 70 % coupling)
 16 % low. Dense nets run within 3 um of the bank macros' pin edges and in the
 channels, and sparse ones run over the macros and in the south band. A value
-per micron cannot see the neighbours, and no per-layer fit tried so far (with via,
+per micron cannot see the neighbours, and no per-layer fit tried (with via,
 pin count, macro proximity or region terms) brought the 90th percentile below
-21 %, so the C tail stays a miss.
+21 %. The correlation script also searches every set of per-layer values
+from 0 to 10 fF/um by branch and bound, and on the nets of run signoff_1_0b
+it found that none puts 90 % of the nets within 20 %: the lowest 90th
+percentile that any per-layer values reach there is over 21 % and at most
+22 % (``runs/correlation.rst``). The 20 % limit on C is therefore out of reach
+of per-layer values on this block, and the C tail stays a miss.
 
 A stage's margin is the amount by which its setup slack may exceed the
 extracted slack. The derivation takes the 1,000 endpoints with the worst extracted slack at

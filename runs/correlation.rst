@@ -13,7 +13,10 @@ had generated from run signoff_second::
 
 The file was not refitted to the release run, so that the stages of the next
 run use the same values as this one's. The figures of the first release run
-(``signoff_1_0``) were within 0.5 points of these.
+(``signoff_1_0``) were within 0.5 points of these. The script was later given
+a search over every set of per-layer values (section Search over every set
+of per-layer values) and run again, by hand and on four threads, on the same
+files of run ``signoff_1_0b``; its other figures came out the same.
 
 Per-layer values
 ----------------
@@ -68,8 +71,9 @@ length or layer::
     over a macro, 30 %+                  443             -5.0    28.1    0.166       90
 
 Sparse nets are estimated high and dense ones low, and the two ends hold 285
-of the 404 nets in the tail. The attempts to fit for that cause, all on the
-nets of run signoff_second, were these:
+of the 404 nets in the tail. The attempts to fit for that cause, the first
+three on the nets of run signoff_second and the fourth on those of this run,
+were these:
 
 =========================================================  ==============
 fit                                                        C 90th pct
@@ -78,28 +82,80 @@ one C per layer, relative error with Huber weights         23.7 %
 per-layer C with terms for vias, pin count, length near    21.2 %
 or over a macro and the bank row against the south band
 per-layer C minimizing the 90th percentile directly        22.2 %
+search over every set of per-layer C values (below)        over 21 %, at
+                                                           most 22 %
 =========================================================  ==============
 
-None meets 20 %, and the estimator takes only a value per micron for each
-layer, which cannot carry a neighbour term. The C tail stays a miss with
-this cause.
+The second fit used terms that the stages' estimator cannot take, and still
+missed.
+
+Search over every set of per-layer values
+-----------------------------------------
+
+The fourth attempt asks whether any per-layer C at all meets the limit on
+these nets, rather than fitting one. The 90th percentile is within 20 % when
+at least 3,637 of the 4,041 nets are within 20 %. The script now searches the
+values of every layer that carries length (M2 to M7) from 0 to 10 fF/um, by
+branch and bound over boxes of values: a net's estimate is linear in the
+values with non-negative lengths, so within a box it lies between the
+estimates at the box's low and high corners, and a box in which fewer than
+3,637 nets can reach their 20 % band is dropped; the others are halved, and
+each box's centre is counted as a candidate. The search ends when no box is
+left (no values exist) or a candidate meets the count. Its lines from this
+run::
+
+    C, any per-layer values from 0 to 10 fF/um on M2 M3 M4 M5 M6 M7 (box search, 54285 boxes):
+      the 20 % limit at the 90th percentile is unreachable on these nets; 3637 of 4041 needed,
+      the best values seen put 3516 within it
+      at 21 %: unreachable (259177 boxes, the best values seen put 3577 within it)
+      at 22 %: reachable (735251 boxes, the best values seen put 3638 within it)
+      the lowest 90th percentile that per-layer values reach is over 21 % and at most 22 %
+
+So no per-layer C values, fitted or chosen by any other rule, bring the C
+tail of this run's nets within 20 %; the best that any reach lies between
+21 % and 22 %. The search took under a minute. The clock nets do not make the
+difference: without the 122 of them, the search (run by hand on the same
+nets) also found no values within 20 % or 21 %.
+
+The search is tested on made-up nets by ``tests/correlation_search.py``,
+which CI runs: it must find values where exact per-layer values exist, where
+values exist with 10 % of noise, and for the 1,795 nets that are the most any
+values put within 20 % in a set where a tenth of the nets are 0.7 times and a
+tenth 1.3 times their per-layer C; it must find none for 1,796 of that set,
+none for all 2,000 nets of an exact set with one net 0.3 % over its value at
+a 0.1 % limit, and none for 90 % of a set with a sixth at 0.7 and a sixth at
+1.3; and it must stop undecided when one box fewer may be open than the
+search needs. It recounts the nets within the limit of any values that the
+search returns. Of fifteen changes to the search, each made in a copy of
+the script (``tests/correlation_search_mutants.sh``: dropping boxes that
+could still meet the count, accepting a candidate one net or 200 nets short,
+joining the corner tests with "or", always halving the first layer, leaving
+gaps between halves, widening the band, scaling the returned values, changing
+the box limit), the test caught fourteen. The one that survived counts each
+box's low corner instead of its centre as the candidate; any point of the box
+is a valid candidate, so that search is still correct, and no test can tell
+the two apart.
 
 Checks of the script
 --------------------
 
-The script was run once with the fitted file in place and once on each of
-two damaged inputs:
+The script, with the search, was run on the files of this run once with the
+fitted file in place and once on each of two damaged inputs:
 
 =========================================  ==================================================
 input                                      result
 =========================================  ==================================================
 fitted ``parasitics.tcl``                  in use equals the fit, CORRELATE FAIL on the C
                                            90th percentile only
-every C of ``parasitics.tcl`` times 1.3    CORRELATE FAIL, "in use values: ... C 26.8 %
-                                           median, 53.1 % 90th percentile"
+every C of ``parasitics.tcl`` times 1.3    CORRELATE FAIL, "in use values: ... C 25.9 %
+                                           median, 53.0 % 90th percentile"
 SPEF cut off at 120 MB                     CORRELATE FAIL, "the final session failed"
                                            (STA-1670 syntax error)
 =========================================  ==================================================
 
-The script's own fault cases were run on the files of run signoff_second
-and were not repeated on the release run.
+On the files of run signoff_second the same two damaged inputs had given
+CORRELATE FAIL with 26.8 % and 53.1 %, and the same session failure.
+``tests/correlation_search_mutants.sh`` makes the fifteen changes to the
+search named above in a copy of the script and runs the test against each:
+fourteen were caught and the equivalent one survived (12 min on this machine,
+with other runs beside it).

@@ -29,3 +29,4 @@ release1_0_eco_killed,post-route ECO (router stopped by the kernel for lack of m
 signoff_1_0,release run 1.0: make signoff from a fresh clone of c0a1784 (ECO and after restarted with swap),-0.0043,-0.0058,0.0065,0,0,18550.4,126983,57.2,signoff_1_0.rst
 release1_0b_route,detailed route of release run signoff_1_0b (global-route estimates),0.069,0.0,0.006,0,0,19030.3,131689,58.0,signoff_1_0b.rst
 signoff_1_0b,release run 1.0: make signoff from a fresh clone of 8e27d5a (SIGNOFF PASS; layout-checks fail on correlation),0.0494,0.0,0.0125,0,0,19035.2,131733,58.0,signoff_1_0b.rst
+correlation_search_1_0b,correlation script with the per-layer search on the files of signoff_1_0b (no per-layer C reaches 20 % at the 90th percentile; lowest over 21 % and at most 22 %),,,,,,,,,correlation.rst

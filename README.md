@@ -9,7 +9,8 @@ made in a fresh clone with an empty build folder on 8 threads. The sign-off comm
 `binner`, 28 checks passed, and its release bars passed too. The block is still not signed off against all of its
 targets, because one of the project's own limits misses: the pre-route wire C that the stages use is off by more
 than 20 % at the 90th percentile of routed nets (22.7 %), so `make layout-checks` fails on its correlation check.
-That miss stands in `signoff/pending`.
+A search over every set of per-layer values shows that none reaches 20 % on this block's routed nets (the best lies
+between 21 % and 22 %). That miss stands in `signoff/pending`.
 
 ![Layout of the binner](doc/images/layout.png)
 
@@ -25,7 +26,8 @@ stayed at that commit. A 16 GiB swap file had been added by hand outside the rep
 Memory asks of a machine under 52 GiB. The run is described in `runs/signoff_1_0b.rst`, and the hand-off views
 (`make handoff`, not kept in the repository) were built from its final database. `make signoff` ended with exit
 status 2 because `make layout-checks` failed on correlation; the sign-off command itself passed. The commits after
-8e27d5a record the run and change no flow, RTL or constraint file. `signoff run signoff/binner.toml --release`
+8e27d5a record the run and change no stage's script, RTL or constraint file; one adds a search to the correlation
+script, which `make layout-checks` runs and no stage reads. `signoff run signoff/binner.toml --release`
 passed on the same build (SIGNOFF PASS, 29 checks passed, the record among them).
 
 The first run of release 1.0, `signoff_1_0` of commit c0a1784, missed setup by 4.3 ps at SS through delay cells
@@ -72,8 +74,11 @@ rests on the kit's Liberty values.
 The sign-off command passed, and what remains open stands in `signoff/pending` under a key of the project's own:
 
 - The fitted wire C misses its 90th-percentile limit, 22.7 % against 20 % (`runs/correlation.rst`), after three
-  fits for its cause, the number of neighbours that a per-layer value cannot see. `make layout-checks` therefore
-  fails, and `make signoff` ends with a non-zero status although the sign-off command passes.
+  fits for its cause, the number of neighbours that a per-layer value cannot see. A fourth attempt searched every
+  set of per-layer values from 0 to 10 fF/um on the run's 4,041 nets over 50 um: none puts 90 % of them within
+  20 %, and the lowest 90th percentile that any reach is over 21 % and at most 22 %. The limit is out of reach of
+  the per-layer values that the requirement asks for. `make layout-checks` therefore fails, and `make signoff`
+  ends with a non-zero status although the sign-off command passes.
 - Global route now spends about 100 minutes on its hold repair, because every delay cell it tries reroutes the
   changed nets and is checked against a setup margin that the block only just meets at that stage
   (`runs/hold_global_route.rst`). A lower setup margin for that repair has not been run.
@@ -129,7 +134,9 @@ through global placement (`make global-place`), then the early sign-off on that 
 scan check, and a four-state reset simulation, each failing check also on a damaged input, and ends with a line
 giving the passed and failed counts. It took 19 min 11 s on four threads in its first rehearsal from a fresh
 clone with an empty `HOME`, 17 min 24 s on commit c0a1784, 16 min 05 s on 692b19d, 18 min 26 s on adab590 and
-17 min 32 s on the release commit 8e27d5a and 17 min 21 s on 5d6ae2b, which records its run (`runs/ci_time.rst`). The bench alone is run with
+17 min 32 s on the release commit 8e27d5a and 17 min 21 s on 5d6ae2b, which records its run (`runs/ci_time.rst`).
+Its last step runs the test of the correlation script's per-layer search on made-up nets
+(`tests/correlation_search.py`). The bench alone is run with
 
     signoff run signoff/binner.toml --only lock,design,bench
 
