@@ -143,3 +143,11 @@ beside the next release run's synthesis and placement and passed all 7 steps
 in 17 min 32 s (global placement 15 min 00 s).
 On commit 5d6ae2b, which records the release run ``signoff_1_0b``, it passed
 all 7 steps in 17 min 21 s on an idle machine.
+
+Correlation search
+------------------
+
+Commit a1e532e adds an eighth step, the test of the correlation script's
+per-layer search on made-up nets (``tests/correlation_search.py``), which
+takes under a second. ``.ci/run`` ran on a fresh clone of that commit with an
+empty ``HOME`` on an idle machine and passed all 8 steps in 14 min 53 s.
