@@ -7,8 +7,9 @@ that takes it to GDS in ASAP7 at 850 MHz, with the views that chip integration t
 This is release 1.0, commit 8e27d5a. Its figures come from one `make signoff` run of that commit, `signoff_1_0b`,
 made in a fresh clone with an empty build folder on 8 threads. The sign-off command passed: SIGNOFF PASS for
 `binner`, 28 checks passed, and its release bars passed too. The block is still not signed off against all of its
-targets, because one of the project's own limits misses: the pre-route wire C that the stages use is off by more
-than 20 % at the 90th percentile of routed nets (22.7 %), so `make layout-checks` fails on its correlation check.
+targets, because one of the specification's limits, judged by the project's own check, misses: the pre-route
+wire C that the stages use is off by more than 20 % at the 90th percentile of routed nets (22.7 %), so
+`make layout-checks` fails on its correlation check.
 A search over every set of per-layer values shows that none reaches 20 % on this block's routed nets (the best lies
 between 21 % and 22 %). That miss stands in `signoff/pending`.
 
