@@ -26,6 +26,9 @@ changes=(
   'allow 100 times the open boxes|s/if len(box_low) > max_boxes:/if len(box_low) > 100 * max_boxes:/'
   'allow one more open box|s/if len(box_low) > max_boxes:/if len(box_low) > max_boxes + 1:/'
   'allow one open box fewer|s/if len(box_low) > max_boxes:/if len(box_low) >= max_boxes:/'
+  'rule out a layer that leaves exactly the nets that may be outside|s/if outside\[column\] <= len(references) - needed\]/if outside[column] < len(references) - needed]/'
+  'skip the test that the range pushes the carrying nets outside|s/if (carrying \& ~pushed_out).any():/if False:/'
+  'give the search of the other nets the first fraction|s/fraction=(needed - 0.5) \/ rest.sum(), top=top,/fraction=fraction, top=top,/'
   'equivalent: low corner as candidate|s/centres = (lows + highs) \/ 2/centres = lows/'
 )
 survived=0

@@ -336,6 +336,58 @@ def reachable_tail(lengths, fixed, references, limit_pct, fraction=0.9, top=10.0
     return ("unreachable", values_of(best_values), best_count), evaluated
 
 
+def excluded_above(lengths, fixed, references, limit_pct, top):
+    """For each layer, the number of nets that any value above top on that layer puts outside the limit.
+
+    Every value is non-negative, so a value above top gives a net at least top times its length on that layer;
+    where that is over its band, no other value can bring it back."""
+    import numpy
+
+    lengths = numpy.asarray(lengths, dtype=float)
+    high = (1 + limit_pct / 100.0) * numpy.asarray(references, dtype=float) - numpy.asarray(fixed, dtype=float)
+    return [int((lengths[:, column] * top > high).sum()) for column in range(lengths.shape[1])]
+
+
+def reachable_above(lengths, fixed, references, limit_pct, fraction=0.9, top=10.0, max_boxes=3_000_000):
+    """Whether values above top on some layers could meet the target that reachable_tail judges up to top.
+
+    A layer whose values above top put more nets outside the limit than the target may leave out is ruled out
+    above top whatever the other values are. For each set of the other layers taken above top, the nets that
+    carry them are all outside if top already puts each of them outside; the remaining nets then do not depend
+    on those layers, and reachable_tail decides them on the other layers up to top. Returns the per-layer counts
+    and, for each such set of layer columns, "unreachable", "reachable", "undecided" or "not ruled out" (where
+    top leaves some of their nets inside)."""
+    import itertools
+
+    import numpy
+
+    lengths = numpy.asarray(lengths, dtype=float)
+    fixed = numpy.asarray(fixed, dtype=float)
+    references = numpy.asarray(references, dtype=float)
+    high = (1 + limit_pct / 100.0) * references - fixed
+    needed = math.ceil(fraction * len(references))
+    outside = excluded_above(lengths, fixed, references, limit_pct, top)
+    free = [column for column in range(lengths.shape[1]) if outside[column] <= len(references) - needed]
+    cases = []
+    for size in range(1, len(free) + 1):
+        for chosen in itertools.combinations(free, size):
+            carrying = (lengths[:, chosen] > 0).any(axis=1)
+            pushed_out = (lengths[:, chosen] * top > high[:, None]).any(axis=1)
+            if (carrying & ~pushed_out).any():
+                cases.append((chosen, "not ruled out", 0))
+                continue
+            rest = ~carrying
+            others = [column for column in range(lengths.shape[1]) if column not in chosen]
+            if rest.sum() < needed or not others:
+                cases.append((chosen, "unreachable", 0))
+                continue
+            (answer, _, _), boxes = reachable_tail(lengths[rest][:, others], fixed[rest], references[rest], limit_pct,
+                                                   fraction=(needed - 0.5) / rest.sum(), top=top,
+                                                   max_boxes=max_boxes)
+            cases.append((chosen, answer, boxes))
+    return outside, cases
+
+
 def robust_fit(lengths, fixed, references, names):
     """Per-layer values that minimise the relative error, with Huber weights against outliers.
 
@@ -599,8 +651,8 @@ def main():
                             f"(limits {MEDIAN_LIMIT_PCT:g} and {TAIL_LIMIT_PCT:g} %)")
 
     # Whether any per-layer values at all could meet the 90th-percentile limit on these nets
-    tails = {"R": (rows[1][1][1], [via_ohms(sample) for sample in samples], "res_ohm", 1000.0, "ohm/um"),
-             "C": (rows[1][1][3], [0.0] * len(samples), "cap_ff", 10.0, "fF/um")}
+    tails = {"R": (rows[1][1][1], [via_ohms(sample) for sample in samples], "res_ohm", 100000.0, "ohm/um"),
+             "C": (rows[1][1][3], [0.0] * len(samples), "cap_ff", 1000.0, "fF/um")}
     for quantity, (fitted_tail, fixed_part, key, top, unit) in tails.items():
         if fitted_tail <= TAIL_LIMIT_PCT:
             continue
@@ -608,29 +660,51 @@ def main():
         lengths = [[sample[layer] for layer in carrying] for sample in samples]
         references = [sample[key] for sample in samples]
         needed = math.ceil(0.9 * len(samples))
-        (answer, values, count), boxes = reachable_tail(lengths, fixed_part, references, TAIL_LIMIT_PCT, top=top)
-        say(f"\n{quantity}, any per-layer values from 0 to {top:g} {unit} on {' '.join(carrying)} (box search, "
-            f"{boxes} boxes): the {TAIL_LIMIT_PCT:g} % limit at the 90th percentile is {answer} on these nets; "
-            f"{needed} of {len(samples)} needed, the best values seen put {count} within it")
-        if answer == "reachable":
-            say(f"  values that reach it: " + " ".join(f"{layer} {value:.4g}" for layer, value in zip(carrying, values)))
+        say(f"\n{quantity}, any non-negative per-layer values on {' '.join(carrying)}: can {needed} of the "
+            f"{len(samples)} nets be within the limit? Box search up to {top:g} {unit}, then each layer over it")
+
+        def decide(limit):
+            (answer, values, count), boxes = reachable_tail(lengths, fixed_part, references, limit, top=top)
+            say(f"  within {limit:g} %, up to {top:g}: {answer} ({boxes} boxes, the best values seen put {count} "
+                f"within it)")
+            if answer == "reachable":
+                say("    values that reach it: " + " ".join(f"{layer} {value:.4g}"
+                                                            for layer, value in zip(carrying, values)))
+                return answer
+            outside, above = reachable_above(lengths, fixed_part, references, limit, top=top)
+            say(f"    a value over {top:g} puts this many nets outside, by layer: "
+                + ", ".join(f"{layer} {number}" for layer, number in zip(carrying, outside))
+                + f"; {len(samples) - needed} may be outside")
+            for chosen, verdict, searched in above:
+                names = " and ".join(carrying[column] for column in chosen)
+                say(f"    {names} over {top:g}, which puts every net on {names} outside, and the other layers on "
+                    f"the other nets ({searched} boxes): {verdict}")
+            verdicts = [answer] + [verdict for _, verdict, _ in above]
+            if "reachable" in verdicts:
+                return "reachable"
+            if all(verdict == "unreachable" for verdict in verdicts):
+                return "unreachable"
+            return "undecided"
+
+        answer = decide(TAIL_LIMIT_PCT)
+        say(f"  the {TAIL_LIMIT_PCT:g} % limit at the 90th percentile is {answer} for per-layer values on these nets")
+        if answer != "unreachable":
             continue
-        if answer == "undecided":
-            continue
-        step = math.floor(TAIL_LIMIT_PCT) + 1
-        lowest = TAIL_LIMIT_PCT
+        lowest, step = TAIL_LIMIT_PCT, math.floor(TAIL_LIMIT_PCT) + 1
         while step < fitted_tail:
-            (answer, values, count), boxes = reachable_tail(lengths, fixed_part, references, step, top=top)
-            say(f"  at {step} %: {answer} ({boxes} boxes, the best values seen put {count} within it)")
+            answer = decide(step)
             if answer != "unreachable":
                 break
             lowest = step
             step += 1
-        if answer == "unreachable":
+        if answer == "reachable":
+            say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} % and at most {step:g} %")
+        elif answer == "unreachable":
             say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} % and at most "
                 f"{fitted_tail:.1f} % (the fit)")
-        elif answer == "reachable":
-            say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} % and at most {step:g} %")
+        else:
+            say(f"  the lowest 90th percentile that per-layer values reach is over {lowest:g} %; at {step:g} % the "
+                "search was undecided")
 
     # Where the C error comes from
     def c_error(sample):
