@@ -659,9 +659,10 @@ neighbours (less than 40 % of its extracted C is coupling) is estimated
 channels, and sparse ones run over the macros and in the south band. A value
 per micron cannot see the neighbours, and no per-layer fit tried (with via,
 pin count, macro proximity or region terms) brought the 90th percentile below
-21 %. The correlation script also searches every set of per-layer values
-from 0 to 10 fF/um by branch and bound, and on the nets of run signoff_1_0b
-it found that none puts 90 % of the nets within 20 %: the lowest 90th
+21 %. The correlation script also searches every set of non-negative per-layer
+values, by branch and bound up to 1,000 fF/um and layer by layer above it,
+and on the nets of run signoff_1_0b it found that none puts 90 % of the nets
+within 20 %: the lowest 90th
 percentile that any per-layer values reach there is over 21 % and at most
 22 % (``runs/correlation.rst``). The 20 % limit on C is therefore out of reach
 of per-layer values on this block, and the C tail stays a miss.

@@ -94,28 +94,47 @@ Search over every set of per-layer values
 
 The fourth attempt asks whether any per-layer C at all meets the limit on
 these nets, rather than fitting one. The 90th percentile is within 20 % when
-at least 3,637 of the 4,041 nets are within 20 %. The script now searches the
-values of every layer that carries length (M2 to M7) from 0 to 10 fF/um, by
-branch and bound over boxes of values: a net's estimate is linear in the
+at least 3,637 of the 4,041 nets are within 20 %. The script searches the
+values of every layer that carries length (M2 to M7) from 0 to 1,000 fF/um,
+by branch and bound over boxes of values: a net's estimate is linear in the
 values with non-negative lengths, so within a box it lies between the
 estimates at the box's low and high corners, and a box in which fewer than
 3,637 nets can reach their 20 % band is dropped; the others are halved, and
 each box's centre is counted as a candidate. The search ends when no box is
-left (no values exist) or a candidate meets the count. Its lines from this
-run::
+left (no values exist) or a candidate meets the count.
 
-    C, any per-layer values from 0 to 10 fF/um on M2 M3 M4 M5 M6 M7 (box search, 54285 boxes):
-      the 20 % limit at the 90th percentile is unreachable on these nets; 3637 of 4041 needed,
-      the best values seen put 3516 within it
-      at 21 %: unreachable (259177 boxes, the best values seen put 3577 within it)
-      at 22 %: reachable (735251 boxes, the best values seen put 3638 within it)
+Values over 1,000 fF/um are then taken a layer at a time. A value over
+1,000 on a layer puts outside its band every net whose length on that layer
+times 1,000 is already over it, whatever the other values are; where that is
+more than the 404 nets that may be outside, the layer is ruled out above
+1,000. That holds for M2 to M6. M7 is carried by only 290 of the nets, and
+a value over 1,000 puts all 290 outside; the other 3,751 nets do not depend
+on M7, and the same search on them, with the other layers up to 1,000, finds
+no values. So the answer covers every non-negative per-layer value. The
+search then steps up by whole percent until values exist. Its lines from
+this run::
+
+    C, any non-negative per-layer values on M2 M3 M4 M5 M6 M7: can 3637 of the 4041 nets be within
+      the limit? Box search up to 1000 fF/um, then each layer over it
+      within 20 %, up to 1000: unreachable (275755 boxes, the best values seen put 3510 within it)
+        a value over 1000 puts this many nets outside, by layer: M2 3538, M3 4012, M4 3988,
+          M5 2427, M6 1438, M7 290; 404 may be outside
+        M7 over 1000, which puts every net on M7 outside, and the other layers on the other nets
+          (275 boxes): unreachable
+      the 20 % limit at the 90th percentile is unreachable for per-layer values on these nets
+      within 21 %, up to 1000: unreachable (572199 boxes, the best values seen put 3578 within it)
+        (the same counts and verdict above 1000; 319 boxes)
+      within 22 %, up to 1000: reachable (3436655 boxes, the best values seen put 3638 within it)
+        values that reach it: M2 0.1564 M3 0.1383 M4 0.1688 M5 0.1698 M6 0.165 M7 0.1068
       the lowest 90th percentile that per-layer values reach is over 21 % and at most 22 %
 
-So no per-layer C values, fitted or chosen by any other rule, bring the C
-tail of this run's nets within 20 %; the best that any reach lies between
-21 % and 22 %. The search took under a minute. The clock nets do not make the
-difference: without the 122 of them, the search (run by hand on the same
-nets) also found no values within 20 % or 21 %.
+So no non-negative per-layer C values, fitted or chosen by any other rule,
+bring the C tail of this run's nets within 20 %; the best that any reach
+lies over 21 % and at most 22 %. The values found at 22 % are within 8 % of
+the fitted ones, except M7, which carries 1.7 % of the wire. The search took
+about two of the script's four minutes on four threads, most of it at 22 %.
+The clock nets do not make the difference: without the 122 of them, an earlier form of the search (run by
+hand, up to 10 fF/um) also found no values within 20 % or 21 %.
 
 The search is tested on made-up nets by ``tests/correlation_search.py``,
 which CI runs: it must find values where exact per-layer values exist, where
@@ -126,15 +145,23 @@ none for all 2,000 nets of an exact set with one net 0.3 % over its value at
 a 0.1 % limit, and none for 90 % of a set with a sixth at 0.7 and a sixth at
 1.3; and it must stop undecided when one box fewer may be open than the
 search needs. It recounts the nets within the limit of any values that the
-search returns. Of fifteen changes to the search, each made in a copy of
-the script (``tests/correlation_search_mutants.sh``: dropping boxes that
-could still meet the count, accepting a candidate one net or 200 nets short,
-joining the corner tests with "or", always halving the first layer, leaving
-gaps between halves, widening the band, scaling the returned values, changing
-the box limit), the test caught fourteen. The one that survived counts each
-box's low corner instead of its centre as the candidate; any point of the box
-is a valid candidate, so that search is still correct, and no test can tell
-the two apart.
+search returns. For values above the range, it must rule every layer out by
+the counts where each layer is carried by about half the nets, must search
+the other nets where one layer is carried by only 100 (finding values where
+they are exact and none where they carry the 0.7 and 1.3 factors), and must
+rule nothing out where the range ends below every value that fits.
+
+Of eighteen changes to the search, each made in a copy of the script
+(``tests/correlation_search_mutants.sh``: dropping boxes that could still
+meet the count, accepting a candidate one net or 200 nets short, joining the
+corner tests with "or", always halving the first layer, leaving gaps between
+halves, widening the band, scaling the returned values, changing the box
+limit, ruling out a layer that leaves exactly the nets that may be outside,
+skipping the test that the range pushes a layer's nets outside, and judging
+the other nets at the first fraction), the test caught seventeen. The one that
+survived counts each box's low corner instead of its centre as the
+candidate; any point of the box is a valid candidate, so that search is still
+correct, and no test can tell the two apart.
 
 Checks of the script
 --------------------
@@ -155,7 +182,6 @@ SPEF cut off at 120 MB                     CORRELATE FAIL, "the final session fa
 
 On the files of run signoff_second the same two damaged inputs had given
 CORRELATE FAIL with 26.8 % and 53.1 %, and the same session failure.
-``tests/correlation_search_mutants.sh`` makes the fifteen changes to the
+``tests/correlation_search_mutants.sh`` makes the eighteen changes to the
 search named above in a copy of the script and runs the test against each:
-fourteen were caught and the equivalent one survived (12 min on this machine,
-with other runs beside it).
+seventeen were caught and the equivalent one survived.

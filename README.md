@@ -76,8 +76,8 @@ The sign-off command passed, and what remains open stands in `signoff/pending` u
 
 - The fitted wire C misses its 90th-percentile limit, 22.7 % against 20 % (`runs/correlation.rst`), after three
   fits for its cause, the number of neighbours that a per-layer value cannot see. A fourth attempt searched every
-  set of per-layer values from 0 to 10 fF/um on the run's 4,041 nets over 50 um: none puts 90 % of them within
-  20 %, and the lowest 90th percentile that any reach is over 21 % and at most 22 %. The limit is out of reach of
+  set of non-negative per-layer values on the run's 4,041 nets over 50 um: none puts 90 % of them within 20 %,
+  and the lowest 90th percentile that any reach is over 21 % and at most 22 %. The limit is out of reach of
   the per-layer values that the requirement asks for. `make layout-checks` therefore fails, and `make signoff`
   ends with a non-zero status although the sign-off command passes.
 - Global route now spends about 100 minutes on its hold repair, because every delay cell it tries reroutes the
