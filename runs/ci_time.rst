@@ -151,3 +151,5 @@ Commit a1e532e adds an eighth step, the test of the correlation script's
 per-layer search on made-up nets (``tests/correlation_search.py``), which
 takes under a second. ``.ci/run`` ran on a fresh clone of that commit with an
 empty ``HOME`` on an idle machine and passed all 8 steps in 14 min 53 s.
+On commit af45c97, whose search also covers values above its range, all 8
+steps passed in 16 min 35 s on an idle machine (global placement 14 min 06 s).

@@ -137,7 +137,7 @@ giving the passed and failed counts. It took 19 min 11 s on four threads in its 
 clone with an empty `HOME`, 17 min 24 s on commit c0a1784, 16 min 05 s on 692b19d, 18 min 26 s on adab590 and
 17 min 32 s on the release commit 8e27d5a and 17 min 21 s on 5d6ae2b, which records its run (`runs/ci_time.rst`).
 Its last step, added after that, runs the test of the correlation script's per-layer search on made-up nets
-(`tests/correlation_search.py`); all 8 steps passed in 14 min 53 s on commit a1e532e. The bench alone is run with
+(`tests/correlation_search.py`); all 8 steps passed in 14 min 53 s on commit a1e532e and 16 min 35 s on af45c97. The bench alone is run with
 
     signoff run signoff/binner.toml --only lock,design,bench
 
