@@ -143,3 +143,13 @@ layout-faults:
 	@cat $(LAYOUT_FAULTS_REPORT)
 	@if grep -q " | MISSED | " $(LAYOUT_FAULTS_REPORT); then echo "layout-faults FAIL: a fault went unnoticed"; exit 1; fi; \
 	  echo "layout-faults PASS: every fault was caught"
+
+# Power of the sign-off run by group, with savings estimates for release 1.1
+.PHONY: power-breakdown
+POWER_BREAKDOWN := $(CHECKS_DIR)/power_breakdown.txt
+
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_breakdown.py --build $(BUILD) --design $(DESIGN) --limits signoff/$(DESIGN).limits.toml \
+	  --report $(POWER_BREAKDOWN) > $(CHECKS_DIR)/power_breakdown.log 2>&1; status=$$?; \
+	  tail -1 $(CHECKS_DIR)/power_breakdown.log; exit $$status
