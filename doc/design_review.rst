@@ -4,7 +4,9 @@ Tile binner design review record
 The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, and who worked concrete cases through it. Items
 DR-1 to DR-15 come from the first review and R2-1 to R2-6 from a second
-review of the revised plan. Every fix below is in the tile binner
+review of the revised plan. R11-1 to R11-5 come from the review of the
+release 1.1 plan (power and area recovery), which one reviewer worked
+through with only the requirements and that plan. Every fix below is in the tile binner
 specification. Bench runs are ``test=NAME`` runs of ``tb/binner_tb.sv``. Results name
 the run that gave them.
 
@@ -144,3 +146,33 @@ the run that gave them.
      - b = 8 x entry + bank everywhere, blocks 0 to 2047 always reserved, and the bump pointer starts at 2048.
      - ``test=geometry``
      - passes in the sign-off bench check at commit 4178780
+   * - R11-1
+     - A bank macro gate fed from the slice's leaf puts the macro clock pin one gate delay (about 20 to 35 ps at SS) behind the flops instead of ahead of them, so each of the 1,104 bank macro inputs needs more hold delay, up to one more HB4 at FF, and the gate splits the leaf net that the flops share, adding OCV on both sides.
+     - serious
+     - The macro gate takes the slice's ungated clock from the tap's gate driver, ahead of the slice's leaf buffers, and the macro clock pin is a sink of its own with a stated arrival.
+     - each bank's macro-to-flop clock offset at SS and FF on the routed layout from the clock script, and the delay cells by cause before and after (release 1.1 sign-off run)
+     - open
+   * - R11-2
+     - An early macro clock counted at SS is only about half as early at FF, where macro hold binds: 52.8 ps at SS gives about 26 to 35 ps at FF, and 50 ps at FF would need 75 to 100 ps at SS, past the 80 ps skew limit.
+     - serious
+     - The offset is stated at FF, capped so that skew at SS stays within 80 ps, and credited with no more than it gives at FF. Its cost to the setup of the writes into the macro is counted.
+     - the offset at FF, skew at every corner and mode, and the worst setup path into a bank macro at SS (release 1.1 sign-off run)
+     - open
+   * - R11-3
+     - A global-route hold target at the 1st percentile of the estimate's error leaves about one in a hundred repaired endpoints more than 6.4 ps short after extraction, up to about 14 of the 1,368 macro inputs, and that error was measured on the release 1.0 tree.
+     - serious
+     - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
+     - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
+     - open
+   * - R11-4
+     - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
+     - minor
+     - The power of release 1.0 is broken down by group first, each measure's saving is estimated from that breakdown, and the release target is set from their sum, at least 5 % (at most 68.9 mW).
+     - the run record of the power breakdown of release 1.0, and the power check (release 1.1 sign-off run)
+     - breakdown made on run ``signoff_1_0b``, measures estimated at 8.21 mW, target 64.4 mW (specification, section Power); the power check is open until the release 1.1 sign-off run
+   * - R11-5
+     - Gating a register group closer to its use adds gates and enables to the RTL beyond the bank macro gates, which would then escape review.
+     - minor
+     - Each such gate is listed in the specification with its enable and reset term and reviewed before its RTL, or left to a later release.
+     - a row in this table for each such gate, with the bench run that tests it
+     - no register group is regated in release 1.1; the groups and their bound of 4.16 mW are left for a later release (specification, section Power)

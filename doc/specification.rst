@@ -337,6 +337,19 @@ still runs at one hit a cycle there.
 Full beats go into the bank's two-entry flush FIFO; a full FIFO stalls the
 bank.
 
+The macro is clocked only in the cycles that access it (``macro_ce``): a walk
+read or clear, a read for the head hit (``read_issue``) and a merged write
+(``store``). A read result is used only in the cycle right after the read.
+The merge and the victim load take it while ``reading_q`` is set, and the
+flush beat and the header take it in the walk's clear cycle, while
+``flush_pending_q`` is set. On an edge with ``ce_in`` low the kit's macro
+model drives ``rd_out`` unknown, and with the gate closed the output holds
+its last word instead. Neither value is used, so the testbench sees no
+difference. Every term of ``macro_ce`` is also a term of the slice's gate
+enable or implies one (``read_issue`` and ``store`` need a head hit), so the
+macro never gets an edge that it did not get before, and it loses only the
+edges with ``ce_in`` low.
+
 Flush network and AXI writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -416,9 +429,42 @@ a spurious command.
 
 Clock gates are ``clock_gate`` wrappers on the kit's ICG cell, one per
 register group with a common enable: the setup stages, the walker, the
-testers, each bank slice with its macro, the queue macro and the flush
-FIFOs. Each enable is ORed with its domain's synchronized reset, so a reset
-reaches a stalled group, and the test enable is ``scan_en``.
+testers, each bank slice, each bank macro, the queue macro, each flush FIFO
+slot, the pair and east beat registers and the allocator's header beats.
+Each enable is ORed with its domain's synchronized reset, so a reset reaches
+a stalled group, and the test enable is ``scan_en``.
+
+Every macro has a gate of its own that opens only in the cycles in which the
+macro is accessed, and that takes the unit's ungated clock. The queue macro
+had one from the start, and release 1.1 gives one to each bank macro, so both
+kinds of macro are now alike:
+
+===========  =====================  =========================================
+macro        gate                   enable
+===========  =====================  =========================================
+bank macro   ``u_macro_gate`` in    ``rst || macro_ce``, where ``macro_ce`` is
+             ``bank_slice``         ``walk_read || walk_clear || read_issue
+                                    || store``
+queue macro  ``u_macro_gate`` in    ``macro_ce || rst``, where ``macro_ce`` is
+             ``prim_queue``         a queue write or read
+===========  =====================  =========================================
+
+We gate each bank macro on its own access because the macro charges 1.345 pJ
+on every clock edge whatever ``ce_in`` is, and the slice clock also runs in
+cycles that only load a hit into an empty FIFO or wait on a flush. The
+saving rests on the abstract SRAM model, so it is an estimate, and its
+figure is in the run record of the power breakdown of release 1.0.
+
+The gate takes ``macro_ce`` for the same edge at which ``ce_in`` samples it,
+with no register in between, so a read still happens in the cycle of
+``read_issue`` and a write in the cycle of ``store``. The ICG latches its
+enable while its clock is low, so ``macro_ce`` must meet the ICG's setup at
+the gate's own clock pin. That pin sits ahead of the slice's leaf buffers
+(section Clock tree), so it sees the edge before the slice's flops do and one
+ICG delay before the macro does. The enable path therefore has less of the
+cycle than the same signal into ``ce_in``. The path runs through the tail
+compare, the fill, ``spare_valid`` and ``beat_ready`` into ``store``, and it
+is timed as the ICG's setup check at every corner.
 
 Scan
 ----
@@ -428,6 +474,15 @@ for a scan flop and stitches 16 chains by placement: 15 in the core domain
 and one in the fabric domain, never mixing clocks and never ending a chain on
 a synchronizer's first stage. The scan ports stand in the RTL with the
 outputs tied low until the chains are stitched.
+
+Once the clock tree stands, we stitch the chains again in the order of their
+clock leaves. The flops of one leaf net stay together on the chain, and the
+leaves follow each other along the placement's curve. A shift path from Q to
+SI is short, so its hold slack is mostly the skew between its two flops, and
+on one leaf that skew is nil. In release 1.0, 9,827 of the 10,981 delay cells
+repaired such paths. On that release's tree, the leaf order puts 14,896 of
+the 16,234 shift paths on one leaf (8,570 before) and leaves 231 under 10 ps
+of hold slack on estimates (3,329 before).
 
 Floorplan
 ---------
@@ -494,13 +549,45 @@ group, and each gate hangs on its nearest tap. Each tap drives hand-placed
 BUFx24 drivers, one at the centre of every six gates and one for the tap's
 ungated registers, and the tree builder only builds the trees below the
 gates and those drivers, with no dummy loads. A branch that ends early gets
-BUFx24 delay buffers in front of its gate or driver, one for every 22 ps
-short of the latest branch at SS. The gates and tree buffers below the taps
-are SLVT. The farthest leaf, at the top of the east
-channel, is about 380 um from the root. Macro clock pins hang on the same leaf
-nets as their slice's flops. Every macro input needs 50 ps of hold at every
-corner; a macro may be clocked up to 50 ps early, inside the 80 ps skew limit,
-to save hold buffers.
+BUFx8 delay pads in front of its gate or driver, one for every 21 ps short
+of the latest branch at SS. The gates and tree buffers below the taps are
+SLVT. The farthest leaf, at the top of the east channel, is about 380 um
+from the root.
+
+We build the trees from BUFx12f, on every level and in the sink clusters.
+In release 1.0 they were BUFx24, and their 1,700 buffers drew 13.9 mW at TT,
+the largest share of the block's cell power. A BUFx12f switches about half
+the internal energy of a BUFx24, and on release 1.0's placement the smaller
+tree balanced its branches to 324.9 ps at SS on estimates, against 338.8 ps.
+The pads are BUFx8 for
+the same reason: its weak first stage gives it about the delay of a BUFx24
+into a small load, for a third of the energy.
+
+Every macro clock pin is a sink of its own behind its macro gate. A bank
+macro's gate takes the slice's ungated clock from the tap's gate driver,
+ahead of the slice's leaf buffers, and drives the macro's clock pin alone, so
+the tree builder builds nothing below it. We feed it there because a gate
+fed from the slice's leaf would put the macro pin one gate delay (about 20 to
+35 ps at SS) behind the flops, which costs hold buffers on every macro
+input, and would split the leaf net that the flops share. A macro gate's
+branch is padded only up to its stated arrival, not to the latest branch.
+
+Every macro input needs 50 ps of hold at every corner, and that hold binds
+at FF. A macro may be clocked early of its slice's flops to save hold
+buffers, by an offset that is stated at FF, because the same tree is early
+at FF by less than at SS. The offset is capped so that the skew at SS stays
+within 80 ps, and it is credited with no more than it gives at FF. We pad
+each macro gate's branch to 45 ps ahead of the registers' balancing target
+at SS, to the nearest pad, so a macro lands 34 to 56 ps ahead. At FF that is
+about 33 ps, taking the ratio of the insertion delays of run ``signoff_1_0b``
+(249.7 ps at FF to 339.8 ps at SS), and the clock report gives each macro's
+offset against the registers of its own slice at every corner. Even where a
+macro is the earliest sink, the skew at SS stays under about 60 ps. At every corner the early clock takes the same amount from the setup of
+the writes into the macro (``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``)
+and gives it to the read paths from ``rd_out``, so its cost to setup is
+counted at SS, where it is largest. In run ``signoff_1_0b`` the writes into
+the bank macros had at least 159 ps of setup at SS, so the offset costs
+nothing that the block needs.
 
 Insertion and skew are measured on the routed block with the sign-off
 extraction, at SS, TT and FF and in both modes, on every register clock pin
@@ -528,6 +615,8 @@ IR drop                    2.5 % per rail, 3 mW per bank macro, 2 mW for
                            the queue macro
 cells                      about 110,000 synthesized and 128,000 routed,
                            SLVT at most 32 % of instances (section Size)
+power                      at most 64.4 mW at TT on the workload run from
+                           release 1.1 (section Power)
 =========================  ==============================================
 
 Size
@@ -603,6 +692,34 @@ long slivers (reported only)           1,933       1,514
 The sprite and mesh runs fall below three appends a cycle with four testers,
 so eight is the only count that keeps the append rate. The outline is sized
 from the scan-swapped netlist of this size (section Floorplan).
+
+Power
+~~~~~
+
+Release 1.0 drew 72.62 mW at TT on the workload run (run ``signoff_1_0b``).
+Of that, 26 mW are the fixed macro figures that sign-off adds, 3 mW a bank
+macro and 2 mW the queue macro, and no change to the block can lower them.
+The other 46.62 mW are the cells' power and what the macros' Liberty
+charges. The run record of the power breakdown of release 1.0 splits them by
+group, and we sized the measures of release 1.1 from it:
+
+=====================================  ==========  ========================
+measure                                saving, mW  what it acts on
+=====================================  ==========  ========================
+bank macro gates                       1.31        bank macro clock pins,
+                                                   9.83 mW
+clock tree buffers BUFx24 to BUFx12f   5.65        tree buffers, 13.88 mW
+clock pads BUFx24 to BUFx8             1.10        pads, 1.68 mW
+delay cells at their causes            up to 0.15  delay cells, 0.15 mW
+sum                                    8.21
+=====================================  ==========  ========================
+
+The macro figure rests on the abstract SRAM model and every saving is an
+estimate. Release 1.1 must draw at most 64.4 mW, which is release 1.0 less
+that sum, 11 % under release 1.0. We leave the register groups for a later
+release. Gating the tail registers, the hit FIFOs and four wide words of the
+queue and AXI writer closer to their use would save up to 4.16 mW, but each
+such gate is an RTL change with its own enable and review.
 
 Parasitic estimates and stage margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
