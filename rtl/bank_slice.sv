@@ -98,6 +98,7 @@ module bank_slice #(
   logic                  read_issue;
   logic                  flush_beat;
 
+  logic                  macro_gclk;
   logic                  macro_ce;
   logic                  macro_we;
   logic [7:0]            macro_addr;
@@ -284,8 +285,17 @@ module bank_slice #(
   assign macro_addr = (walk_read || walk_clear) ? walk_index : head_index;
   assign macro_wdata = walk_clear ? 128'd0 : {3'd0, merged};
 
+  // The macro draws clock energy on every edge, so it is clocked only when accessed. Its output
+  // then holds between reads, which is safe because a read is used only in the next cycle.
+  clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (rst || macro_ce),
+    .test_enable(scan_en),
+    .gclk       (macro_gclk)
+  );
+
   sram_bank u_sram (
-    .clk  (gclk),
+    .clk  (macro_gclk),
     .ce   (macro_ce),
     .we   (macro_we),
     .addr (macro_addr),
