@@ -312,6 +312,28 @@ def insertion_and_skew(where, session, problems):
     return rows
 
 
+def macro_offsets(where, session):
+    """Each macro's clock arrival against the registers of the unit that holds it (the name before .u_sram)."""
+    rows = []
+    for clock, sinks in sorted(session["sinks"].items()):
+        arrivals = []
+        for pin, kind, rise, fall in sinks:
+            values = [value for value in (rise, fall) if math.isfinite(value)]
+            if values:
+                arrivals.append((pin, kind, min(values)))
+        for pin, kind, macro in arrivals:
+            if kind != "macro" or ".u_sram." not in pin:
+                continue
+            unit = pin.split(".u_sram.")[0] + "."
+            registers = [value for name, which, value in arrivals if which == "register" and name.startswith(unit)]
+            if not registers:
+                continue
+            mean = sum(registers) / len(registers)
+            rows.append({"where": where, "clock": clock, "macro": pin, "arrival": macro, "registers": len(registers),
+                         "mean": mean, "earliest": min(registers), "latest": max(registers), "offset": mean - macro})
+    return rows
+
+
 def slew(where, session, problems):
     if session["unresolved"]:
         problems["clock_slew"].append(f"{where}: {session['unresolved']} clock nets not found by name")
@@ -371,6 +393,7 @@ def main():
     problems = {check: [] for check in CHECKS}
     rows = []
     slew_rows = []
+    offset_rows = []
     try:
         corners = args.corners or tech_corners()
         inputs += " corners " + ",".join(corners)
@@ -395,6 +418,7 @@ def main():
                     for check in CHECKS:
                         problems[check].append(f"{where}: {doubt}")
                 rows += insertion_and_skew(where, session, problems)
+                offset_rows += macro_offsets(where, session)
                 row = slew(where, session, problems)
                 if row:
                     slew_rows.append(row)
@@ -409,6 +433,12 @@ def main():
         macros = f"{min(row['macros']):.1f} to {max(row['macros']):.1f}" if row["macros"] else "none"
         print(f"{row['where']:<16} {row['clock']:<11} {row['sinks']:>6} {row['insertion']:>13.1f} "
               f"{row['earliest']:>12.1f} {row['skew']:>8.1f} {macros:>16}")
+    # Macro offsets: how early each macro is clocked against the registers of its own unit
+    print(f"\n{'mode and corner':<16} {'macro clock pin':<40} {'macro ps':>9} {'registers':>9} {'mean ps':>8} "
+          f"{'earliest':>9} {'latest':>8} {'offset ps':>10}")
+    for row in offset_rows:
+        print(f"{row['where']:<16} {row['macro']:<40} {row['arrival']:>9.1f} {row['registers']:>9} {row['mean']:>8.1f} "
+              f"{row['earliest']:>9.1f} {row['latest']:>8.1f} {row['offset']:>10.1f}")
     print(f"\n{'mode and corner':<16} {'pins':>6} {'worst slew ps':>14} {'limits ps':>10}  pin")
     for row in slew_rows:
         limits = "/".join(f"{value:g}" for value in row["limits"]) or "none"

@@ -5,6 +5,31 @@ set db [ord::get_db]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_pitch 130.0
 set clock_gate_sinks 160
+
+# Tree buffers
+# The tree builder uses its root buffer on every level but the sink clusters. With BUFx24 there, as in release
+# 1.0, the tree's 1,700 buffers drew 13.9 mW of the block's 46.6 mW of cell and macro power at TT. A trial on
+# that release's placement with BUFx12f everywhere balanced the branches to 324.9 ps at SS on estimates,
+# against 338.8 ps with BUFx24, for half the internal energy per buffer.
+set clock_tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_sink_buffer BUFx12f_ASAP7_75t_SL
+
+# Branch pads
+# A pad is a BUFx8, which is slow for its size because of its weak first stage, so it gives about 21 ps at SS
+# into the next pad or a gate for a third of a BUFx24's switching energy.
+set clock_pad_master BUFx8_ASAP7_75t_SL
+set clock_pad_delay 21.0
+
+# Macro clocks
+# Each macro hangs alone on its own gate, whose clock comes from the tap's gate drivers, so without pads it
+# would arrive about a tree's depth ahead of the registers. We pad it to 45 ps ahead of the registers' target
+# at SS, which is about 33 ps at FF, where hold at its inputs binds. With the pads' 21 ps steps the macro lands
+# 34 to 56 ps under the target, so skew at SS stays under about 60 ps (80 ps limit) even when the macro is the
+# earliest sink. The writes into the bank macros had at least 159 ps of setup at SS in run signoff_1_0b, which
+# the offset comes out of.
+set macro_clock_early 45.0
+
 lassign [site_size $tech(site)] site_width row_height
 
 # Channels from the bank pairs

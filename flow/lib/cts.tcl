@@ -133,10 +133,10 @@ detailed_placement
 # Trees below the gates and register drivers
 # -clk_nets takes one plain string of names. A Tcl list would brace the escaped bus names, which then match
 # no net (CTS-0056).
-set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_buffers [lsort -unique [concat $clock_tree_buffers $clock_root_buffer $clock_sink_buffer]]
 repair_clock_inverters
-clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
+clock_tree_synthesis -clk_nets [join $tree_roots " "] -buf_list $clock_tree_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_buffer $clock_sink_buffer -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none \
   -dont_use_dummy_load
 
 # Macro clock pins on the nearest leaf net of their own gate
@@ -180,9 +180,18 @@ foreach entry $macro_clocks {
     }
   }
   $pin connect $best
-  puts [format "clock: %s on %s, %.1f um from the nearest leaf buffer" \
-    [[$pin getInst] getName] [$best getName] [um $best_distance]]
+  if {$best eq $net} {
+    puts "clock: [[$pin getInst] getName] alone on [$net getName]"
+  } else {
+    puts [format "clock: %s on %s, %.1f um from the nearest leaf buffer" \
+      [[$pin getInst] getName] [$best getName] [um $best_distance]]
+  }
 }
+
+# Scan chains again, in leaf order
+set scan_leaf_order 1
+source $::env(FLOW_LIB)/scan_stitch.tcl
+detailed_placement
 
 # Constraints again, now that the tree stands
 # Clocks become propagated and the port delays count from the mean arrival at the registers.
@@ -193,8 +202,8 @@ estimate_parasitics -placement
 
 # Branch balancing
 # Nothing balances the trees below the gates and register drivers against each other. Every branch that ends
-# early gets BUFx24 delay buffers in front of its gate or register driver, one for each 22 ps, which is what
-# one adds at SS, leaving up to 8 ps. With all corners loaded, the arrivals read are the slow corner's.
+# early gets delay buffers in front of its gate or register driver, one for each clock_pad_delay, leaving up to
+# 8 ps. With all corners loaded, the arrivals read are the slow corner's.
 proc clock_branch_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -213,6 +222,22 @@ proc clock_branch_sinks {net} {
   }
   return $found
 }
+
+# A gate whose clock reaches only SRAM macros
+proc macro_gate {inst} {
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set branches {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -234,12 +259,22 @@ foreach inst [$block getInsts] {
   }
 }
 set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2}]]
-set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+
+# The macro gates aim macro_clock_early ahead of the registers' target, to the nearest pad, because the
+# macros' inputs need 50 ps of hold and their read data reaches no register in under 146 ps.
+set delay_master [[ord::get_db] findMaster $clock_pad_master]
 set pads 0
+set macro_report {}
 foreach branch $branches {
   lassign $branch inst input latest
+  if {[macro_gate $inst]} {
+    set count [expr {max(0, int(round(($target - $macro_clock_early - $latest) / $clock_pad_delay)))}]
+    lappend macro_report [format "%s %.1f ps with %d pads" [$inst getName] $latest $count]
+  } else {
+    set count [expr {int(($target - $latest - 8) / $clock_pad_delay)}]
+  }
   set net [$input getNet]
-  for {set step 0} {$step < int(($target - $latest - 8) / 22)} {incr step} {
+  for {set step 0} {$step < $count} {incr step} {
     set pad [odb::dbInst_create $block $delay_master clock_pad[incr pads]]
     $pad setLocation {*}[$inst getLocation]
     $pad setPlacementStatus PLACED
@@ -250,6 +285,9 @@ foreach branch $branches {
   }
   $input disconnect
   $input connect $net
+}
+foreach line $macro_report {
+  puts "clock: macro gate $line"
 }
 puts [format "clock: %d branches balanced to %.1f ps with %d delay buffers" [llength $branches] $target $pads]
 detailed_placement
@@ -263,11 +301,10 @@ foreach corner $tech(corners) {
 utl::teeFileEnd
 
 # Timing repair
-# The hold margin covers the difference between placement estimates and extracted wires at the fast corner.
-set hold_margin 10
 source $::env(BLOCK_DIR)/margins.tcl
+source $::env(BLOCK_DIR)/hold.tcl
 repair_with_scan_enable_free
-repair_timing -setup -hold -setup_margin $repair_margin(cts) -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $repair_margin(cts) -hold_margin $hold_target(cts) -repair_tns 100
 detailed_placement
 utl::teeFileBegin $::env(REPORTS)/4_check_placement.rpt
 set placement_failed [catch {check_placement -verbose} result]
