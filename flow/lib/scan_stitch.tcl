@@ -88,6 +88,36 @@ if {![array size domain_flops]} {
   fail "scan_stitch: the block has no scan flops"
 }
 
+# Leaf order
+# Once the clock tree stands, the flops of one leaf net stay together on the chain, and the leaves follow each
+# other in the order of their mean place on the curve. Most shift paths then start and end on one leaf buffer,
+# with no skew for hold repair to pad.
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  foreach port [array names domain_flops] {
+    array unset leaf_members
+    foreach entry $domain_flops($port) {
+      lappend leaf_members([[[lindex $entry 1] findITerm CLK] getNet]) $entry
+    }
+    set groups {}
+    foreach leaf [array names leaf_members] {
+      set members [lsort -integer -index 0 $leaf_members($leaf)]
+      set total 0.0
+      foreach entry $members {
+        set total [expr {$total + [lindex $entry 0]}]
+      }
+      lappend groups [list [expr {$total / [llength $members]}] $members]
+    }
+    set position 0
+    set ordered {}
+    foreach group [lsort -real -index 0 $groups] {
+      foreach entry [lindex $group 1] {
+        lappend ordered [list [incr position] [lindex $entry 1]]
+      }
+    }
+    set domain_flops($port) $ordered
+  }
+}
+
 # Chains per domain
 # Every smaller domain gets one chain and the largest gets the rest, so the chain ports stay in the order
 # that the constraints name them (largest domain first).
@@ -195,7 +225,34 @@ foreach index $scan_inputs chain $chains {
 }
 
 # Drivers left without loads by the move, buffers before ties
-foreach master [list [lindex $tech(min_buffer) 0] [lindex $tech(tie_lo) 0]] {
+# A second stitch can also leave repair's data buffers on an old shift path without loads.
+proc scan_unloaded_buffer {inst} {
+  global tech
+  set master [[$inst getMaster] getName]
+  if {$master eq [lindex $tech(min_buffer) 0]} {
+    return 1
+  }
+  if {![string match BUF* $master] || [string match clock* [$inst getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output eq "NULL" || [$output getSigType] ne "CLOCK"}]
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![scan_unloaded_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+foreach master [list [lindex $tech(tie_lo) 0]] {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
