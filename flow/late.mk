@@ -12,7 +12,7 @@ cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/scan_stitch.tcl flow/lib/cts.tcl flow/lib/clock_gates.tcl \
-	  flow/lib/shift_hold.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/margins.tcl
+	  flow/lib/shift_hold.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/margins.tcl $(BLOCK_DIR)/hold.tcl
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -24,7 +24,7 @@ route: $(RESULTS)/5_route.odb
 
 $(STAMPS)/global_route: $(RESULTS)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/global_route.tcl \
-	  $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/margins.tcl
+	  $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/margins.tcl $(BLOCK_DIR)/hold.tcl
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
 	@mkdir -p $(LOGS) $(REPORTS)

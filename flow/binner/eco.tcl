@@ -1,8 +1,10 @@
 # Binner post-route ECO settings
 
 # Hold is repaired on extracted wires, so the margin only covers the rerouting of the repaired nets and of the
-# trunk. The reroute took 11.1 ps off the worst hold slack at FF in run signoff_release, from +8.0 to -3.1 ps.
-set eco_hold_margin 15
+# trunk. Global route leaves every endpoint about 5 ps above this on extracted wires (flow/binner/hold.tcl), so
+# the repair takes only the few with larger estimate errors. The reroute of 3,480 nets took 11.1 ps off the
+# worst hold slack at FF in run signoff_release, while the reroute of 98 nets in run signoff_1_0b took none.
+set eco_hold_margin 5
 
 # Hold buffers must leave setup this much slack on the repair's own figures. In run signoff_1_0 the repair
 # left none, and two of its delay cells (hold30794, hold30367) sat on setup paths that missed by up to 4.3 ps

@@ -27,15 +27,14 @@ report_tns -digits 1
 utl::teeFileEnd
 
 # Repair on global-route parasitics
-# Hold is repaired here to 20 ps, above the post-route ECO's 15 ps. On the routed and extracted block of run
-# signoff_1_0, hold at the worst corner fell below this stage's estimate by 6.4 ps at the 1st percentile of
-# the 34,058 endpoints (median 0.7 ps), and 1,769 endpoints were left under 15 ps, which the ECO then repaired
-# with 1,735 delay cells, 3,480 rerouted nets and the setup those cells took. 1,761 of the 1,769 were under
-# 20 ps on this stage's estimates.
-set hold_margin 20
+# Setup first, then hold with a setup margin of its own. Each delay cell that the hold repair tries is routed and
+# timed again here, and against the stage's full setup margin, which the block only just meets, the hold repair
+# took 100 minutes in run signoff_1_0b.
 source $::env(BLOCK_DIR)/margins.tcl
+source $::env(BLOCK_DIR)/hold.tcl
 repair_with_scan_enable_free
-repair_timing -setup -hold -setup_margin $repair_margin(route) -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -setup_margin $repair_margin(route) -repair_tns 100
+repair_timing -hold -hold_margin $hold_target(route) -setup_margin $hold_setup_margin(route)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt
