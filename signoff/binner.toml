@@ -92,3 +92,79 @@ build = "openroad -python -exit -no_init tests/faults/floorplan_misplaced.py bui
 needs = ["build/binner/3_place.odb"]
 command = "scripts/check_floorplan.sh"
 says = "FAIL  pins"
+
+# Release 1.1 targets: power and cells recovered, throughput held at release 1.0's
+# The power target is release 1.0's 72.62 mW less the 8.21 mW that the measures of release 1.1 are estimated
+# to save (specification, section Power).
+[[goal]]
+figure = "power_mw"
+max = 64.4
+
+[[goal]]
+figure = "placed_cells"
+max = 131732
+
+[[goal]]
+figure = "bench_appends_per_kcycle"
+min = 3000
+max = 3000
+
+[[goal]]
+figure = "bench_prims_per_kcycle"
+min = 1000
+max = 1000
+
+[[goal]]
+figure = "bench_w_beats_per_kcycle"
+min = 805
+max = 805
+
+[[goal]]
+figure = "bench_sprite64_appends_per_kcycle"
+min = 3284
+max = 3284
+
+[[goal]]
+figure = "bench_sprite5x3_appends_per_kcycle"
+min = 3550
+max = 3550
+
+[[goal]]
+figure = "bench_quadmesh_appends_per_kcycle"
+min = 3464
+max = 3464
+
+[[goal]]
+figure = "bench_sliver_appends_per_kcycle"
+min = 1933
+max = 1933
+
+[[goal]]
+figure = "bench_fullscreen_appends_per_kcycle"
+min = 2356
+max = 2356
+
+[[goal]]
+figure = "bench_clipped_prims_per_kcycle"
+min = 1000
+max = 1000
+
+[[goal]]
+figure = "bench_backlog_prims_per_kcycle"
+min = 1000
+max = 1000
+
+[[goal]]
+figure = "bench_exhaustion_prims_per_kcycle"
+min = 1000
+max = 1000
+
+[[goal]]
+figure = "bench_latency_awvalid_cycles"
+min = 15
+max = 15
+
+[[goal]]
+figure = "bench_latency_wvalid_cycles"
+min = 15
+max = 15
