@@ -1,18 +1,18 @@
 Tile binner integration notes
 =============================
 
-The binner is delivered as one flat hard block with nine SRAM macros inside,
-a 1.6 : 1 rectangle of 301.374 x 190.350 um whose size is fixed at RTL
+We deliver the binner as one flat hard block with nine SRAM macros inside,
+a 1.6 : 1 rectangle of 301.374 x 190.350 um whose size we fixed at RTL
 freeze. The GPU places two of them, one per geometry pipe. Each takes
 primitives from its pipe on the west edge, writes lists to the L2 on the
 east edge, and is programmed over AHB-Lite on the south edge. The ports and
-registers are specified in the Tile binner interface document. These notes
-give what the chip needs around the block.
+registers are specified in the Tile binner interface document, and here we
+cover what the chip needs around the block.
 
-Figures of the layout come from the release run, ``signoff_1_0b`` in the
-run table, whose final database also gave the hand-off views described at
-the end. The sign-off command passed on that run; the README lists what the
-project's own checks still miss.
+The layout figures come from the release 1.0 run, ``signoff_1_0b`` in the
+run table, and its final database also gave the hand-off views described at
+the end. The sign-off command passed on that run, and the README lists what
+our own checks still miss.
 
 Clocks
 ------
@@ -25,18 +25,21 @@ fabric_clk      425 MHz     2.352 ns   asynchronous to core_clk, south edge
 scan shift      100 MHz     10 ns      both clock ports, ``scan_en`` = 1, ``test_mode`` = 1
 ==============  ==========  =========  ==================================================
 
-The two clocks may have any phase and frequency relation, because every path
-between them ends in a synchronizer or in data held by a handshake inside the
-block. The chip treats them as asynchronous. The block's own bound on its
-crossings, one core period, is in the hand-off SDC.
+The two clocks may have any phase and frequency relation, because we end
+every path between them in a synchronizer or in data that a handshake holds
+inside the block. The chip can treat them as asynchronous. We bound our own
+crossings to one core period, and that bound is in the hand-off SDC.
 
-The chip's tree balances the block by its mean register latency. Every port
-budget in the hand-off SDC is referred to one register whose latency lies
-within 0.2 ps of the mean latency of all the block's registers (macros left
-out, early and late arrival averaged) at every corner (``-reference_pin`` in
-the SDC). The chip must therefore deliver each clock to the block's pin
-earlier than to the flops that exchange data with the block, by that mean
-latency, here from the routed database of run ``signoff_1_0b``:
+We want the chip's tree to balance the block by its mean register latency,
+like any other group of flops. So we refer every port budget in the hand-off
+SDC to one register whose latency lies within 0.2 ps of the mean latency of
+all the block's registers (macros left out, early and late arrival averaged)
+at every corner (``-reference_pin`` in the SDC). The chip must therefore
+deliver each clock to the block's pin earlier than to the flops that
+exchange data with the block, by that mean latency. For example, at SS a
+flop of the geometry pipe that drives ``prim_data`` gets ``core_clk``
+290.2 ps after the block's pin does. The means, from the routed database of
+run ``signoff_1_0b``:
 
 =================  ===========  ===========  ===========
 clock              SS           TT           FF
@@ -45,10 +48,10 @@ core_clk, mean     290.2 ps     235.5 ps     207.7 ps
 fabric_clk, mean   124.6 ps     100.6 ps     88.4 ps
 =================  ===========  ===========  ===========
 
-The spread around the mean, which the chip sees as part of each port's
-budget, is the block's insertion delay and skew. They are measured from the
-clock pin to every register and macro clock pin, with the extracted
-parasitics and the 5 % late derate:
+The chip sees the spread around that mean as part of each port's budget. It
+is the block's insertion delay and skew, which we measure from the clock pin
+to every register and macro clock pin, with the extracted parasitics and the
+5 % late derate:
 
 ==============  ======  ==============  ==============  =========  ==================
 clock           corner  latest arrival  earliest        skew       macro clock pins
@@ -61,22 +64,22 @@ fabric_clk      TT      116.8 ps        103.5 ps        13.3 ps    none
 fabric_clk      FF      103.6 ps        90.4 ps         13.2 ps    none
 ==============  ======  ==============  ==============  =========  ==================
 
-The same figures hold in scan shift. Both clocks meet the specification's
-limits of 350 ps and 80 ps at every corner, the core clock's insertion at SS
-with 10.2 ps to spare.
+Scan shift gives the same figures. Both clocks meet the specification's
+limits of 350 ps and 80 ps at every corner. The tightest is the core clock's
+insertion at SS, with 10.2 ps to spare.
 
 The Liberty models give the clock pins' latency without derate as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 257.9 to
 318.7 ps at SS, 209.6 to 263.2 ps at TT, 185.0 to 235.4 ps at FF, rising
-edge). The block assumes 35 ps of setup and 8 ps of hold uncertainty on both
-clocks, and its own constraints drive both clock pins like a BUFx8 of the
-kit.
+edge). Inside the block we assume 35 ps of setup and 8 ps of hold
+uncertainty on both clocks, and our constraints drive both clock pins like a
+BUFx8 of the kit, as we expect of the GPU clock spine.
 
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted low, may be asserted at any
-time without a clock, and are released inside the block by two-flop
+``core_rst_n`` and ``fabric_rst_n`` are asserted low and may be asserted at
+any time without a clock. We release them inside the block through two-flop
 synchronizers. The two resets are independent, so either may be asserted
 alone and no order between them is needed.
 
@@ -88,27 +91,28 @@ reset                minimum      what must go with it
 ``fabric_rst_n``     10 ns low    nothing outside the block
 ===================  ===========  =====================================================
 
-The minimum is four fabric cycles: two for the other domain's synchronizer to
+We ask for four fabric cycles: two for the other domain's synchronizer to
 see the reset, one for the command handshake to return to idle, and one of
 margin.
 
-The L2 side of the AXI port must be reset with ``core_rst_n``. A core reset
-drops every write that the block has outstanding, including one cut between
-its AW and its W, and the L2 port must drop its own state for this master at
-the same time. Otherwise the next frame's first address is paired with a
-stale W beat and the stale B responses corrupt the new frame's count. The
-simplest connection drives the L2 port's reset for this master from the same
-net as ``core_rst_n``. The geometry pipe need not share the reset, because
+The L2 side of the AXI port must be reset with ``core_rst_n``, because a core
+reset drops every write that the block has outstanding, including one cut
+between its AW and its W. If the L2 port kept its state for this master, the
+next frame's first address would be paired with a stale W beat, and the
+stale B responses would corrupt the new frame's count. The simplest
+connection drives the L2 port's reset for this master from the same net as
+``core_rst_n``. The geometry pipe need not share the reset, because
 ``prim_ready`` stays low until software starts a frame.
 
-``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall as
-soon as ``core_rst_n`` falls, through the synchronizer's asynchronous clear.
-These outputs have a path from ``core_rst_n`` that is not timed to a clock,
-and the logic that receives them must be in reset too or tolerate the
-change.
+We drop ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` as
+soon as ``core_rst_n`` falls, through the synchronizer's asynchronous clear,
+so that no port accepts a transfer while the logic behind it is in reset.
+Note that these outputs then have a path from ``core_rst_n`` that is not
+timed to a clock, and the logic that receives them must be in reset too or
+tolerate the change.
 
-After a core reset the block clears its bank memories for 256 core cycles
-(about 0.3 us) and refuses a START until that is done, so software waits for
+After a core reset we clear the bank memories for 256 core cycles (about
+0.3 us) and refuse a START until that is done, so software waits for
 STATUS.IDLE. After a fabric reset an AHB transfer at the first two fabric
 edges gets ERROR, and from the fourth edge transfers are served. During scan
 shift both reset pins are held at 1 by the tester, and ``test_mode`` = 1 lets
@@ -120,8 +124,8 @@ Ports and pins
 Each budget is the part of the clock period used outside the block, as input
 and output delay against the reference register. The block keeps the rest of
 the period less the 35 ps of setup uncertainty (for ``prim_*``,
-1,176 - 470 - 35 = 671 ps), and registers every primitive and AXI port at
-its edge.
+1,176 - 470 - 35 = 671 ps). With that much of the period spent outside, we
+register every primitive and AXI port at its edge.
 
 =====================  ==========  ================  ==========
 ports                  clock       outside           inside
@@ -133,12 +137,12 @@ other ports            the port's  40 % of period    60 % less
                        clock                         35 ps
 =====================  ==========  ================  ==========
 
-The block's constraints drive inputs like a BUFx2 of the kit and load
-outputs with 4 fF. The minimum delay outside is 0 ps for every port, so the
-block meets hold for inputs that change right at the reference register's
-clock edge, and the chip must meet the receiving flop's hold for the
-outputs. In scan shift every
-port falls in the last row, which gives 4 ns of the 10 ns period outside.
+Our constraints drive inputs like a BUFx2 of the kit and load outputs with
+4 fF. We set the minimum delay outside to 0 ps for every port, so the block
+meets hold for an input that changes right at the reference register's clock
+edge, and for the outputs the chip must meet its receiving flop's hold. In
+scan shift every port falls in the last row, which gives 4 ns of the 10 ns
+period outside.
 
 Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
 deep on the outline, at a pitch of 0.096 um or more. Spans are given between
@@ -156,38 +160,40 @@ south    M5     125    x 3.160 to 150.636 um   ``core_clk`` and ``core_rst_n`` a
                                                ``fabric_clk`` and ``fabric_rst_n``
 =======  =====  =====  ======================  ===================================================
 
-The north edge has no pin. The block uses M1 to M7 for signals and M8 and M9
-for its supply, and the abstract blocks M1 to M8 over the whole outline, so
-the chip routes over it on M9 only, between the supply straps.
+We put no pin on the north edge. Signals use M1 to M7 and the supply M8 and
+M9, and the abstract blocks M1 to M8 over the whole outline, so the chip can
+route over the block on M9 only, between the supply straps.
 
 Halo
 ----
 
-The block needs no placement halo for its own sake. Its die already keeps
-2.16 um between the outline and the nearest cell, rail or strap on every
-side, and only the pins reach the outline. Because the abstract blocks M1 to
-M8 right up to the outline, a pin's wire can change layer only outside the
-block. The chip should therefore keep its standard cells 2.16 um away
-from the outline in front of the three pin spans above, the same margin as
-the block's own, so that the wires of densely packed pins (130 on the west
-edge in 12.4 um) can leave the edge and change layer there. Elsewhere the
-chip's cells may abut the outline.
+The block needs no placement halo for its own sake. We already keep 2.16 um
+between the outline and the nearest cell, rail or strap on every side, and
+only the pins reach the outline. Because the abstract blocks M1 to M8 right
+up to the outline, a pin's wire can change layer only outside the block. We
+therefore ask the chip to keep its standard cells 2.16 um away from the
+outline in front of the three pin spans above, the same margin as our own,
+so that the wires of densely packed pins (130 on the west edge in 12.4 um)
+can leave the edge and change layer there. Elsewhere the chip's cells may
+abut the outline.
 
 Scan
 ----
 
-Scan is full, with 16 chains stitched by placement. Chains 0 to 14 are
-clocked by ``core_clk`` and chain 15 by ``fabric_clk``, so no chain mixes
-clocks. During shift ``scan_en`` and ``test_mode`` are 1 and both clocks run
+Scan is full, with 16 chains that we stitch by placement. We keep the two
+clocks apart: chains 0 to 14 are clocked by ``core_clk`` and chain 15 by
+``fabric_clk``. During shift ``scan_en`` and ``test_mode`` are 1 and both clocks run
 at 100 MHz. The clock gates are transparent while ``scan_en`` is 1, and with
 ``test_mode`` at 1 the reset pins drive the flops directly, bypassing the
 synchronizers, whose flops are not on a chain. In functional mode the chip
-ties ``scan_en`` and ``test_mode`` to 0. ``scan_out`` is 0 in the RTL, and
-the chains exist only in the hand-off netlists.
+ties ``scan_en`` and ``test_mode`` to 0. Note that ``scan_out`` is 0 in the
+RTL. We stitch the chains in the flow, so they exist only in the hand-off
+netlists.
 
 The kit's scan flop has only an inverted output, so a chain inverts when it
-passes through an odd number of them. The chains of run ``signoff_1_0b``
-(the same as in run ``signoff_1_0``):
+passes through an odd number of them. For example, chain 0 has 1,062 flops
+and does not invert, and chain 1 has 1,063 and does. The chains of run
+``signoff_1_0b`` (the same as in run ``signoff_1_0``):
 
 =========  ==========  ======  ==========
 chains     clock       flops   inverting
@@ -202,23 +208,23 @@ chains     clock       flops   inverting
 =========  ==========  ======  ==========
 
 The 16,234 scan flops shift through their longest chain in 1,063 cycles, or
-10.6 us at 100 MHz. The chains are made again in every run, so their
-lengths and polarity come with the views of each run (``scan_chains.txt``
+10.6 us at 100 MHz. We stitch the chains again in every run, so take their lengths and
+polarity from the views of the run that is integrated (``scan_chains.txt``
 in the build folder).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its grid is M1 and M2 rails
-under M8 straps over the macros and a mesh of M9 straps, and the chip
-connects to the M9 straps, which are the block's supply pins. There are 17
+The block has one supply pair, VDD and VSS. Our grid is M1 and M2 rails
+under M8 straps over the macros and a mesh of M9 straps. The M9 straps are
+the block's supply pins, and the chip connects to them. There are 17
 VDD and 17 VSS straps, 1.6 um wide, running from y 2.1 to 188.2 um, in pairs
 placed over each macro, each channel and the rows between them, and one
 0.4 um VSS strap near the east edge.
 
-In a hierarchy the static IR limit is shared between the levels, because
-their drops add. The block's share is 2.5 % of the supply per rail, measured
-from its M9 pins down to the cells. Sign-off's IR check of run
+Static IR drops add up through a hierarchy, so we share the limit between
+the levels. The block's share is 2.5 % of the supply per rail, measured from
+its M9 pins down to the cells. Sign-off's IR check of run
 ``signoff_1_0b``, fed over the M9 pins, gave:
 
 ======  ============  =========================================
@@ -230,8 +236,12 @@ VSS     1.52 %        10.6 mV, a clock buffer near (195.8, 167.9) um
 
 The check ran at TT (0.7 V). Sign-off's power check of the same run gives
 72.6 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
-and 16.6 mW in the clock network. The drop of the chip's grid down to the M9
-straps adds to the block's, so the chip's budget per rail must hold both.
+and 16.6 mW in the clock network. This power is an estimate, because it
+rests on the kit's abstract SRAM model (section SRAM timing), and it
+includes 26 mW that the check adds from the specification's fixed macro
+figures, 3 mW for each bank macro and 2 mW for the queue macro. The drop of
+the chip's grid down to the M9 straps adds to the block's, so the chip's
+budget per rail must hold both.
 For example, a chip that allows 2.5 % per rail from its bumps to the cells
 leaves its own grid 0.42 % on VDD above this block.
 
@@ -239,12 +249,13 @@ SRAM timing
 -----------
 
 The kit gives the SRAM macros (fakeram_256x128 and fakeram7_64x256) a
-typical timing view only, which the block's constraints derate by 10 % at
-every corner. Every figure that rests on those views is an estimate: the
-timing of every path into or out of a macro, the hold at the 1,368 macro
-inputs, and the 37.2 mW of macro power. No port's path passes through a macro, because every primitive
-and AXI port is registered at the edge, so the port budgets and the Liberty
-models' port arcs do not rest on them.
+typical timing view only. It has no slow or fast view, so our constraints
+derate the typical one by 10 % at every corner. Every figure that rests on
+those views is an estimate: the timing of every path into or out of a macro,
+the hold at the 1,368 macro inputs, and the 37.2 mW of macro power. Because
+we register every primitive and AXI port at the edge, no port's path passes
+through a macro, so the port budgets and the Liberty models' port arcs do
+not rest on those views.
 
 Throughput and latency
 ----------------------
@@ -277,7 +288,7 @@ From acceptance of a primitive to the first write of its bin word takes 11
 core cycles against the limit of 15 (bench run ``test=frames``). The flush
 path to the AXI valids adds 4. The write channel then carries 0.80 beats a
 cycle, and 128 outstanding writes cover an L2 write response time of up to
-160 core cycles at that rate. A longer response time lowers the rate.
+160 core cycles at that rate (128 / 0.80). A longer response time lowers the rate.
 
 Hand-off views
 --------------
@@ -322,9 +333,9 @@ first built them (LEF obstructions, netlist with SLVT fill cells, a Liberty
 syntax error in every model, no scan shift SDC), and on a damaged copy of
 the views (a pin and the M7 obstruction taken out of the LEF, the TT model
 deleted, a ``source`` line added to the functional SDC), where it failed on
-exactly those three views. For the chip's own sign-off, flat
-timing with the netlist, SPEF and SDC suits best, and the Liberty models suit
-planning and the chip's tree.
+exactly those three views. For the chip's own sign-off we
+recommend flat timing with the netlist, SPEF and SDC, and the Liberty models
+for planning and for the chip's tree.
 
 A Liberty model's port figures are written with the port delays, loads,
 derates and clock uncertainty of its SDC set aside. ``make handoff-check`` compares them with the
@@ -344,5 +355,5 @@ that much margin on these ports. The reset pins' setup arcs come from the
 block's ``set_max_delay`` bounds, less the clock latency, and are no timing
 requirement, because both resets are asynchronous.
 
-The SS corner is 0.63 V at 100 C and is used for setup, FF is used for setup
-and hold, and TT (0.7 V) for power and IR drop.
+We use the SS corner (0.63 V, 100 C) for setup, FF for setup and hold, and
+TT (0.7 V) for power and IR drop.

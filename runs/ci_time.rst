@@ -127,29 +127,29 @@ it, passed all 7 again in 17 min 38 s on an idle machine. Global placement
 took 14 min 49 s and 14 min 59 s in these two runs, against 11 min 17 s in
 the first rehearsal. The cause of those 3.5 minutes was not looked into.
 
-Rehearsals for release 1.0
---------------------------
+Later rehearsals
+----------------
 
-``.ci/run`` ran on a fresh clone of the release commit c0a1784 with an
-empty ``HOME``, beside the release run's placement and clock tree stages,
-and passed all 7 steps in 17 min 24 s. It ran again on commit 692b19d, which
-adds the bench check of the first flush beat and the router's new memory
-limit, beside the release run's sign-off command, and passed all 7 in 16 min 05 s.
-On commit adab590, which records the release run, it passed all 7 in
-18 min 26 s, and its mutation check caught every mutant.
+``.ci/run`` ran again on the commits below and passed every step. Commit a1e532e adds the eighth step, the test
+of the correlation script's per-layer search on made-up nets
+(``tests/correlation_search.py``), which takes under a second.
 
-On commit 8e27d5a, which repairs hold to 20 ps at global route, it ran
-beside the next release run's synthesis and placement and passed all 7 steps
-in 17 min 32 s (global placement 15 min 00 s).
-On commit 5d6ae2b, which records the release run ``signoff_1_0b``, it passed
-all 7 steps in 17 min 21 s on an idle machine.
-
-Correlation search
-------------------
-
-Commit a1e532e adds an eighth step, the test of the correlation script's
-per-layer search on made-up nets (``tests/correlation_search.py``), which
-takes under a second. ``.ci/run`` ran on a fresh clone of that commit with an
-empty ``HOME`` on an idle machine and passed all 8 steps in 14 min 53 s.
-On commit af45c97, whose search also covers values above its range, all 8
-steps passed in 16 min 35 s on an idle machine (global placement 14 min 06 s).
+=======  =====  ===========  ==================================================
+commit   steps  total        conditions
+=======  =====  ===========  ==================================================
+c0a1784  7      17 min 24 s  release commit of run ``signoff_1_0``, fresh
+                             clone, empty ``HOME``, beside that run's
+                             placement and clock tree stages
+692b19d  7      16 min 05 s  adds the bench check of the first flush beat and
+                             the router's memory limit, beside the sign-off
+                             command of run ``signoff_1_0``
+adab590  7      18 min 26 s  records run ``signoff_1_0``, every mutant caught
+8e27d5a  7      17 min 32 s  repairs hold to 20 ps at global route, beside the
+                             synthesis and placement of run ``signoff_1_0b``,
+                             global placement 15 min 00 s
+5d6ae2b  7      17 min 21 s  records run ``signoff_1_0b``, idle machine
+a1e532e  8      14 min 53 s  adds the per-layer search test, fresh clone, empty
+                             ``HOME``, idle machine
+af45c97  8      16 min 35 s  the search also covers values above its range,
+                             idle machine, global placement 14 min 06 s
+=======  =====  ===========  ==================================================
