@@ -35,8 +35,9 @@ For the edge from vertex i to vertex j (edges 0-1, 1-2, 2-0) the block uses
 in 1/16-pixel units. A is 17 bits signed, C is 33 bits signed, and E at any
 tile corner fits in 36 bits signed. The doubled area is
 D = (x1 - x0)(y2 - y0) - (x2 - x0)(y1 - y0). A primitive with D = 0 is culled.
-When D < 0 all three edges are negated (A, B and C), so that the inside of
-the triangle is where every E is zero or positive.
+When D < 0 all three edges are negated (A, B and C). We do that so the
+inside of the triangle is where every E is zero or positive, whichever way
+its vertices wind.
 
 Tile coverage
 ~~~~~~~~~~~~~
@@ -51,11 +52,12 @@ the corner of the closed square [512 tx, 512 (tx + 1)] x [512 ty, 512 (ty + 1)]
 where E is largest: x = 512 (tx + 1) when A > 0 and 512 tx otherwise, and
 y = 512 (ty + 1) when B > 0 and 512 ty otherwise.
 
-For tiles inside the tile range this test is exact. A closed triangle and a
-closed tile that share no point are separated by one of the triangle's edges,
-because a separating axis along x or y is ruled out by the bounding box. The
-same argument holds for any rectangle of tiles inside the tile range, which
-the setup stage uses to find the clipped range below.
+For tiles inside the tile range this test is exact, and we rely on that.
+A closed triangle and a closed tile that share no point are separated by one
+of the triangle's edges, because the bounding box already rules out a
+separating axis along x or y. The same argument holds for any rectangle of
+tiles inside the tile range, and we use it in the setup stage to find the
+clipped range below.
 
 Example: the triangle (0, 0), (100, 0), (0, 100) in pixels touches tiles
 (0, 0) to (3, 0), (0, 1) to (2, 1), (0, 2), (1, 2) and (0, 3), ten in all;
@@ -65,9 +67,10 @@ Clipped tile range
 ~~~~~~~~~~~~~~~~~~
 
 A large triangle that is mostly off screen can touch a single tile inside a
-large clamped box. The setup stage therefore shrinks the clamped box to the
-tile range of the triangle clipped to it: the lowest and highest touched row
-and the lowest and highest touched column. A rectangle of whole rows or
+large clamped box, and we don't want the walker to step over the whole box
+for it. The setup stage therefore shrinks the clamped box to the tile range
+of the triangle clipped to it: the lowest and highest touched row and the
+lowest and highest touched column. A rectangle of whole rows or
 columns inside the clamped box is empty exactly when one edge is negative at
 its reject corner. Along one axis that edge value changes linearly, so each
 edge gives its own bound by a six-step division (how many rows or columns it
@@ -90,14 +93,15 @@ For tile (tx, ty):
 - entry = (ty >> 1) x ceil(W / 4) + (tx >> 2), from 0 to 255
 - bin number b = 8 x entry + bank, from 0 to 2047
 
-Any 4 x 2 or 2 x 4 window of tiles, at any position, lands on eight
-different banks, so the eight hits of one group never collide.
+We spread the tiles this way because any 4 x 2 or 2 x 4 window of tiles,
+at any position, then lands on eight different banks, so the eight hits of
+one group never collide.
 
 The bin number b is the one number that software uses to find a list: the
 head block of bin b is block b of the pool, and the header of bin b is
-32-bit word b of the header table. On a 61-wide grid b runs up to 2,046 with
-gaps, so the pool always reserves blocks 0 to 2047 as head blocks, whatever
-the grid.
+32-bit word b of the header table. The pool always reserves blocks 0 to 2047
+as head blocks, whatever the grid. We don't size that to the grid because b
+is not dense. On a 61-wide grid, for example, b runs up to 2,046 with gaps.
 
 Memory format
 -------------
@@ -216,24 +220,27 @@ Commands
 Every command is acknowledged when it reaches the core. START is carried out
 only when the core is idle and the grid is legal. FLUSH is carried out while a
 frame runs, and also during the refill that starts it, in which case the drain
-begins as soon as the spares are full. Any other command is refused: it is acknowledged, does nothing, and
-sets the refused bit in the interrupt status. A START written during a frame
-therefore never blocks the FLUSH behind it.
+begins as soon as the spares are full. Any other command is refused. It is
+acknowledged, does nothing, and sets the refused bit in the interrupt status.
+We refuse rather than hold it, so a START written during a frame never blocks
+the FLUSH behind it.
 
 Software may not change the set-up registers while a command is crossing.
 Writes to them, and to the command register, are answered with an ERROR
-response while a command is in flight. The core uses only its own copy during
-a frame, so preparing the next frame's registers never moves the current one.
+response while a command is in flight. We copy the set-up registers at
+START so that software can prepare the next frame while the current one runs.
+The core uses only its own copy during a frame, so the new values never move
+the current one.
 
 Pool exhaustion
 ~~~~~~~~~~~~~~~
 
 The allocator is exhausted when its bump pointer is at or above
 ``POOL_BLOCKS``, which software must set to at least 2048, the head blocks. A
-bin that then needs a new block drops its appends; other bins carry on, and
-nothing stalls. The frame ends with the overflow bit set and the count of
-dropped appends in its register. Every list is then a prefix of the list that
-an unlimited pool would give.
+bin that then needs a new block drops its appends. The frame ends with the
+overflow bit set and the count of dropped appends in its register. We drop
+rather than stall, so nothing stalls and the other bins carry on. Every list
+is then a prefix of the list that an unlimited pool would give.
 
 Data path
 ---------
@@ -265,24 +272,25 @@ registers          ahb_regs,             AHB-Lite registers, command and       -
 =================  ====================  ====================================  ======
 
 The budget allows a primitive's first bin-word write at cycle 14 with no
-contention, against the limit of 15. The RTL is shorter: the queue hands a
-primitive to setup one edge after acceptance, the first hit reaches its bank
-FIFO eight edges later, and the bank writes a word that is already held at
-cycle 11.
+contention, against the limit of 15. The RTL does better than the budget.
+The queue hands a primitive to setup one edge after acceptance, the first hit
+reaches its bank FIFO eight edges later, and the bank writes a word that is
+already held at cycle 11.
 
 The flush path adds exactly four cycles from the cycle in which a bank
 writes a full beat to ``axi_awvalid`` and ``axi_wvalid`` at the ports, with
 empty FIFOs and a ready port: the bank's flush FIFO, the pair register, the
-east register and the writer's output register. The testbench checks the
-latency limit at the ports against 15 + 4 cycles, because the bank writes are
-not visible outside the block.
+east register and the writer's output register. We check the latency limit
+at the ports in the testbench, against 15 + 4 cycles, because the bank writes
+are not visible outside the block.
 
 Input queue
 ~~~~~~~~~~~
 
 ``prim_valid`` and ``prim_data`` go straight into the input register, and
-``prim_ready`` comes from a flop, so the 470 ps outside the block leaves the
-whole cycle inside it. The queue holds 128 primitives, two per 256-bit word.
+``prim_ready`` comes from a flop. We register both directions right at the
+port because the 470 ps outside the block then leaves the whole cycle inside
+it. The queue holds 128 primitives, two per 256-bit word.
 The macro port alternates write and read cycles, so one primitive a cycle
 goes in and one comes out. A lone primitive waits in the staging register and
 never for a partner, and an empty queue is bypassed.
@@ -302,10 +310,10 @@ Six stages:
 5. the last three quotient bits
 6. the clipped range, the edge values at its low corner and the group shape
 
-Edge values are carried in tile units as floor(E / 512), which keeps the sign
-at every tile corner exact in 26 bits. The group is 4 wide and 2 high, or 2
-wide and 4 high, whichever needs fewer steps over the clipped range, 4 x 2 on a
-tie.
+Edge values are carried in tile units as floor(E / 512). We carry them that
+way because the sign at every tile corner stays exact in 26 bits. The group is
+4 wide and 2 high, or 2 wide and 4 high, whichever needs fewer steps over the
+clipped range, 4 x 2 on a tie.
 
 Tile walker and testers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,8 +323,8 @@ rows of groups. The walker evaluates the three edges at the reject corners of
 the next candidate groups and skips a group that one edge rejects whole, so
 the testers get an overlapped group every cycle. Each tester tests one tile of
 the group and reports a hit when the tile is inside the clipped range and no
-edge rejects it. Tiles are tested in any order, because no state passes from
-tile to tile.
+edge rejects it. We can test the tiles in any order, because no state passes
+from tile to tile.
 
 Bank slice
 ~~~~~~~~~~
@@ -330,9 +338,10 @@ the fill increment of one hit use the merge result of the hit before, which
 is the one-cycle same-bin loop. A bank therefore takes a hit every cycle for
 a bin it holds and every second cycle otherwise.
 
-Four registers keep the full rate when one primitive puts up to four bins in
-the same bank. A stack of 5 x 3 tile sprites puts three bins in bank 0 and
-still runs at one hit a cycle there.
+We keep four tail registers because they hold the full rate when one
+primitive puts up to four bins in the same bank. For example, a stack of
+5 x 3 tile sprites puts three bins in bank 0 and still runs at one hit a
+cycle there.
 
 Full beats go into the bank's two-entry flush FIFO; a full FIFO stalls the
 bank.
@@ -372,17 +381,19 @@ the flush walk.
 Throughput
 ----------
 
-Three appends a cycle across eight banks is 0.375 a bank, under the 0.5 that
-a bank takes when every hit is a new bin. Three appends a cycle are 96 payload
-bits, three quarters of the W channel. With the link word a block carries 15
-entries in 16 words, so the channel carries 0.80 beats a cycle, and 128
-outstanding writes cover an L2 response time of up to 160 cycles at that
-rate. Header beats come only in the flush walk.
+We size the block for three appends a cycle. Across eight banks that is 0.375
+a bank, under the 0.5 that a bank takes when every hit is a new bin. Three
+appends a cycle are 96 payload bits, three quarters of the W channel. With the
+link word a block carries 15 entries in 16 words, so the channel carries 0.80
+beats a cycle. We allow 128 outstanding writes because at that rate they cover
+an L2 response time of up to 160 cycles. Header beats come only in the flush
+walk.
 
 The group count of a primitive is set by its clipped range, so a primitive
 whose clipped range fits one group (4 x 2 or 2 x 4) takes one walker cycle.
-Every primitive that touches three bins or fewer fits one group, except one
-whose three tiles sit on a diagonal of a 3 x 3 range.
+This is how we keep small primitives at one walker cycle each. Every primitive that touches three
+bins or fewer fits one group, except one whose three tiles sit on a diagonal
+of a 3 x 3 range.
 
 Clocks and resets
 -----------------
@@ -396,14 +407,15 @@ both, scan shift          10 ns     ``scan_en`` = 1, ``test_mode`` = 1
 ========================  ========  =========================================
 
 Each domain has a reset synchronizer that asserts at once and releases after
-two edges of its clock. Every other flop has a synchronous reset, because the
-kit has no scan flop with an asynchronous one. ``prim_ready``, the AXI valid
-and ready outputs and the AHB response are gated by the synchronizer output,
-so no port accepts a transfer while the logic behind it is in reset. In test
-mode the synchronizers pass the reset pin through.
+two edges of its clock. Every other flop has a synchronous reset. We use
+synchronous resets because the kit has no scan flop with an asynchronous one.
+``prim_ready``, the AXI valid and ready outputs and the AHB response are gated
+by the synchronizer output, so no port accepts a transfer while the logic
+behind it is in reset. In test mode the synchronizers pass the reset pin
+through.
 
-Each reset is at least 10 ns long. That is four fabric cycles: two for the
-other domain's synchronizer to see it, one for the handshake to return to
+Each reset is at least 10 ns long. We size it as four fabric cycles: two for
+the other domain's synchronizer to see it, one for the handshake to return to
 idle, and one of margin. Core reset also restarts the clear walk, which then
 takes 256 cycles.
 
@@ -515,11 +527,12 @@ netlist synthesized at RTL freeze.
 
 - The eight tail banks stand along the north edge in four mirrored pairs.
   Each pair faces its pin edges into one channel of about 22 um that holds
-  both bank slices. The macros are flipped so that their clock pins are at
-  the channel's south end, nearest the clock trunk.
+  both bank slices. We flip the macros so that their clock pins are at the
+  channel's south end, nearest the clock trunk.
 - The queue macro stands on the west edge in the south band, pins facing
-  east, with a placement keep-out about 12 um deep in front of them, because
-  its 512 data pins use every M4 track of its 46.8 um edge.
+  east, with a placement keep-out about 12 um deep in front of them. We
+  need the keep-out because its 512 data pins use every M4 track of its
+  46.8 um edge.
 - The south band runs west to east: input registers and queue, setup, walker,
   testers and crossbar under the middle of the bank row, then the flush
   merge, allocator and AXI master at the east edge. The registers and
@@ -529,21 +542,21 @@ netlist synthesized at RTL freeze.
   ``core_clk`` and ``core_rst_n`` at the south-west corner.
 - Signals route on M2 to M7. The supply uses M1 and M2 rails, M9 straps
   placed by query over each macro, each channel and the rows behind each
-  pair, and M8 straps over the macros only. M8 runs parallel to the rails,
-  so an M8 strap over the rows would cut the other net's vias to M9.
+  pair, and M8 straps over the macros only. We keep M8 off the rows because
+  it runs parallel to the rails, so an M8 strap there would cut the other
+  net's vias to M9.
 
 Clock tree
 ~~~~~~~~~~
 
-The core tree's root is at the south-west corner. A trunk of SLVT
-BUFx16f repeaters, at most 130 um apart and the last one at the trunk's
-end, runs along the south band and drives a tap at the foot of each bank
-channel, and was planned to take 150 ps of the 350 ps insertion budget at
-SS. Its
-nets have a double-spacing rule at the minimum width, because the deck
-forbids even multiples of the minimum width and wants every via exactly as
-wide as its wire, and the global router keeps them and every other non-leaf
-clock net on M6 and M7. Every clock gate with
+The core tree's root is at the south-west corner. A trunk of SLVT BUFx16f
+repeaters, at most 130 um apart and the last one at the trunk's end, runs
+along the south band and drives a tap at the foot of each bank channel. We
+planned it to take 150 ps of the 350 ps insertion budget at SS. Its nets have
+a double-spacing rule at the minimum width. We widen the spacing rather than
+the wire because the deck forbids even multiples of the minimum width and
+wants every via exactly as wide as its wire. The global router keeps these
+nets and every other non-leaf clock net on M6 and M7. Every clock gate with
 more than 160 registers is cloned so that each copy clocks one compact
 group, and each gate hangs on its nearest tap. Each tap drives hand-placed
 BUFx24 drivers, one at the centre of every six gates and one for the tap's
@@ -554,14 +567,13 @@ of the latest branch at SS. The gates and tree buffers below the taps are
 SLVT. The farthest leaf, at the top of the east channel, is about 380 um
 from the root.
 
-We build the trees from BUFx12f, on every level and in the sink clusters.
-In release 1.0 they were BUFx24, and their 1,700 buffers drew 13.9 mW at TT,
-the largest share of the block's cell power. A BUFx12f switches about half
-the internal energy of a BUFx24, and on release 1.0's placement the smaller
-tree balanced its branches to 324.9 ps at SS on estimates, against 338.8 ps.
-The pads are BUFx8 for
-the same reason: its weak first stage gives it about the delay of a BUFx24
-into a small load, for a third of the energy.
+We build the trees from BUFx12f, on every level and in the sink clusters. In
+release 1.0 they were BUFx24, and their 1,700 buffers drew 13.9 mW at TT, the
+largest share of the block's cell power. A BUFx12f switches about half the
+internal energy of a BUFx24, and on release 1.0's placement the smaller tree
+balanced its branches to 324.9 ps at SS on estimates, against 338.8 ps. The
+pads are BUFx8 for the same reason: its weak first stage gives it about the
+delay of a BUFx24 into a small load, for a third of the energy.
 
 Every macro clock pin is a sink of its own behind its macro gate. A bank
 macro's gate takes the slice's ungated clock from the tap's gate driver,
@@ -582,8 +594,9 @@ at SS, to the nearest pad, so a macro lands 34 to 56 ps ahead. At FF that is
 about 33 ps, taking the ratio of the insertion delays of run ``signoff_1_0b``
 (249.7 ps at FF to 339.8 ps at SS), and the clock report gives each macro's
 offset against the registers of its own slice at every corner. Even where a
-macro is the earliest sink, the skew at SS stays under about 60 ps. At every corner the early clock takes the same amount from the setup of
-the writes into the macro (``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``)
+macro is the earliest sink, the skew at SS stays under about 60 ps. At every
+corner the early clock takes the same amount from the setup of the writes
+into the macro (``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``)
 and gives it to the read paths from ``rd_out``, so its cost to setup is
 counted at SS, where it is largest. In run ``signoff_1_0b`` the writes into
 the bank macros had at least 159 ps of setup at SS, so the offset costs
@@ -622,11 +635,11 @@ power                      at most 64.4 mW at TT on the workload run from
 Size
 ~~~~
 
-The requirements estimated about 50,000 cells. That was an estimate
-made before any RTL, and trial synthesis with eight testers shows that the
-architecture needs more than twice as many. The planned size is therefore
-corrected to what the units need, with no cell added to reach a size and
-none removed that serves the function:
+The requirements estimated about 50,000 cells. That was an estimate made
+before any RTL, and trial synthesis with eight testers shows that the
+architecture needs more than twice as many. We therefore plan the size from
+what the units need, with no cell added to reach a size and none removed that
+serves the function:
 
 ==============================  ==============  ========  =====================
 stage                           planned         measured  run
@@ -642,7 +655,7 @@ scan flops                      about 16,200    16,234    ``signoff_1_0b``
 The routed figure grew from 126,983 in the first release run
 (``signoff_1_0``) when global route began to repair hold to 20 ps, with
 about 6,475 delay cells there and 1,719 fewer after routing
-(``runs/hold_global_route.rst``).
+(run record Hold at global route against the extracted block).
 
 Each unit was synthesized alone (Yosys, ASAP7 LVT at SS), as recorded in the
 run record Cell count and the tester count:
@@ -675,8 +688,8 @@ and comes to about 110,000. Placement adds repair buffers and tie cells, the
 clock tree its buffers and cloned gates, and hold repair and the post-route
 ECO the rest.
 
-``TESTERS`` stays at 8. Four testers would save about 5,000 cells, still far
-from 50,000, and they lose the append rate. The same record shows it on
+We keep ``TESTERS`` at 8. Four testers would save about 5,000 cells, still
+far from 50,000, and they lose the append rate. The same record shows it on
 bench runs with the top's default set to 4:
 
 =====================================  ==========  ==========
@@ -724,15 +737,16 @@ such gate is an RTL change with its own enable and review.
 Parasitic estimates and stage margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Placement, the clock tree and global routing time their wires with R and C
-per micron, because there is no extraction before the detailed route. Those values are fitted to the sign-off extraction of this block's own routed nets. The
-correlation script (``flow/lib/correlate.py``) measures each routed net's
-length on every layer and its via count, and fits one R and one C per layer to
-the extracted totals of every net over 50 um that is routed on the default
-rules. The fit minimizes the relative error with Huber weights and takes the
-kit's via resistance as given. It writes the values as a generated file
-(``flow/binner/parasitics.tcl``), which every pre-route stage reads in place
-of the kit's values.
+Placement, the clock tree and global routing time their wires with R and C per
+micron, because there is no extraction before the detailed route. We fit those
+values to the sign-off extraction of this block's own routed nets rather than
+take the kit's. The correlation script (``flow/lib/correlate.py``) measures
+each routed net's length on every layer and its via count, and fits one R and
+one C per layer to the extracted totals of every net over 50 um that is routed
+on the default rules. The fit minimizes the relative error with Huber weights
+and takes the kit's via resistance as given. It writes the values as a
+generated file (``flow/binner/parasitics.tcl``), which every pre-route stage
+reads in place of the kit's values.
 
 Before global routing a net has no layers yet, so one signal value and one
 clock value stand in for them. The signal value is the mean of the layer
@@ -781,16 +795,17 @@ values, by branch and bound up to 1,000 fF/um and layer by layer above it,
 and on the nets of run signoff_1_0b it found that none puts 90 % of the nets
 within 20 %: the lowest 90th
 percentile that any per-layer values reach there is over 21 % and at most
-22 % (``runs/correlation.rst``). The 20 % limit on C is therefore out of reach
+22 % (run record RC correlation). The 20 % limit on C is therefore out of reach
 of per-layer values on this block, and the C tail stays a miss.
 
 A stage's margin is the amount by which its setup slack may exceed the
-extracted slack. The derivation takes the 1,000 endpoints with the worst extracted slack at
-SS, time each stage's database at SS with the fitted values and the same
-constraints, and set the margin to the 95th percentile of the stage slack
-minus the extracted slack, rounded up to 5 ps. Slack minus the margin is then
-not above the extracted slack for 95 % of those endpoints. The stage
-databases of run signoff_second, timed again with the fitted values, give:
+extracted slack. To derive it we take the 1,000 endpoints with the worst
+extracted slack at SS, time each stage's database at SS with the fitted values
+and the same constraints, and set the margin to the 95th percentile of the
+stage slack minus the extracted slack, rounded up to 5 ps. Slack minus the
+margin is then not above the extracted slack for 95 % of those endpoints. The
+stage databases of run signoff_second, timed again with the fitted values,
+give:
 
 ==============  ==============  ==============  ========  ========
 stage           95th pct, kit   95th pct, fit   margin    covered
@@ -807,33 +822,37 @@ covers the spread that extraction and the post-route ECO add.
 
 The clock tree and the global route repair setup to their margins
 (``repair_margin`` in ``flow/binner/margins.tcl``). Placement repairs to
-45 ps only, the median gap between its slack and the global route's. The rest
-of its margin is the clock skew that ideal clocks do not show, and the tree
-repair sees it. A 145 ps target at placement would spend area on paths that
-the tree does not slow.
+45 ps only, the median gap between its slack and the global route's. We stop
+there because the rest of its margin is the clock skew that ideal clocks do
+not show, and the tree repair sees it. A 145 ps target at placement would
+spend area on paths that the tree does not slow.
 
 The margins come from databases whose clock trunk was on M4 and M5. On run
 ``signoff_release``, the first with the fitted values in every stage and the
 tree on M6 and M7, each margin covered all of the 1,000 worst endpoints, and
-84, 62 and 23 ps would have covered 95 %. On the release run
-(``signoff_1_0``) the placement margin covered 99.8 %, but the tree's covered
-93.8 % and global route's 20.7 %, because the post-route ECO's hold repair
-took setup slack with no margin of its own after those stages had judged
-their paths. The margins stayed as derived, the ECO now keeps 20 ps of setup
-in its hold repair, and global route repairs hold to 20 ps. On the second
-release run (``signoff_1_0b``) the margins covered 99.9, 100 and 100 %
-(``runs/margins.rst``). The fitted C missed its 90th-percentile limit again
+84, 62 and 23 ps would have covered 95 %. On the release run (``signoff_1_0``)
+the placement margin covered 99.8 %, but the tree's covered 93.8 % and global
+route's 20.7 %, because the post-route ECO's hold repair took setup slack with
+no margin of its own after those stages had judged their paths. We left the
+margins as derived and changed the hold repair instead. The ECO now keeps 20
+ps of setup in its hold repair, and global route repairs hold to 20 ps. On the
+second release run (``signoff_1_0b``) the margins covered 99.9, 100 and 100 %
+(run record Stage margins). The fitted C missed its 90th-percentile limit again
 (22.7 % for the values in use, 22.6 % refitted), with the same cause.
 
-Hold is repaired to 10 ps at the clock tree stage and to 20 ps at global
-route, and the post-route ECO repairs it to 15 ps on extracted wires, keeping
-20 ps of setup. The 20 ps at global route covers the change from that stage's
-estimates to the extracted block: on the databases of run ``signoff_1_0``,
-hold at the worst corner fell by 6.4 ps at the 1st percentile of the 34,058
-endpoints and by 0.7 ps at the median, and 1,761 of the 1,769 endpoints that
-the ECO found under 15 ps had been under 20 ps at global route
-(``runs/hold_global_route.rst``). Repairing them before detailed routing keeps
-the ECO's delay cells, its rerouting and the setup they take small. In run
-``signoff_1_0b`` the ECO found 15 endpoints under 15 ps and put in 16 delay
-cells, against 1,750 and 1,735, at the cost of 100 more minutes at global
-route.
+From release 1.1, hold is repaired to 15 ps at the clock tree stage and at
+global route, and the post-route ECO repairs it to 5 ps on extracted wires,
+keeping 20 ps of setup. We set the global-route target from the estimate's
+error among the endpoints that the repair leaves near it. In run
+``signoff_1_0b`` the 7,492 endpoints that global route left within 10 ps of
+its 20 ps target lost at most 10.2 ps at FF once routed and extracted, so at
+15 ps such an endpoint keeps about 5 ps, which is the ECO's target. The
+larger errors, up to 19.7 ps, all fell on endpoints whose estimates were over
+30 ps (run record Hold error of the global-route estimates, release 1.0). We
+repair at the clock tree stage to the same target because a delay cell costs
+no reroute there, and global route repairs setup first and then hold, with
+40 ps of setup kept on its estimates, because against its full 70 ps margin
+its hold repair took 100 minutes in run ``signoff_1_0b``. Release 1.0
+repaired to 10 ps at the tree, 20 ps at global route and 15 ps in the ECO
+(run record Hold at global route against the extracted block). We measure
+the error again on the first routed run of release 1.1.
