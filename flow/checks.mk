@@ -153,3 +153,17 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --build $(BUILD) --design $(DESIGN) --limits signoff/$(DESIGN).limits.toml \
 	  --report $(POWER_BREAKDOWN) > $(CHECKS_DIR)/power_breakdown.log 2>&1; status=$$?; \
 	  tail -1 $(CHECKS_DIR)/power_breakdown.log; exit $$status
+
+# Hold error of the global-route estimates against extracted wires, endpoint by endpoint
+# The margins are the ones the block's settings give, so the build measured must have used them. The target
+# has no database prerequisites, because the stamp rules would rebuild them, and the work folder is cleared
+# first, because the script reuses any session file that it finds there.
+HOLD_ERROR := $(WORK)/hold_error
+RUN_NAME   ?= $(shell git rev-parse --short HEAD)
+.PHONY: hold-error
+hold-error:
+	rm -rf $(HOLD_ERROR)
+	$(PYTHON) scripts/hold_error.py --results $(RESULTS) --tech $(TECH)/asap7.tcl --work $(HOLD_ERROR) \
+	  --run $(RUN_NAME) --openroad $(OPENROAD) --threads $(THREADS) --jobs 2 \
+	  --repair-margin "$$(echo 'puts $$hold_target(route)' | cat $(BLOCK_DIR)/hold.tcl - | tclsh)" \
+	  --eco-margin "$$(echo 'puts $$eco_hold_margin' | cat $(BLOCK_DIR)/eco.tcl - | tclsh)"
