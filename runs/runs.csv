@@ -30,3 +30,6 @@ signoff_1_0,release run 1.0: make signoff from a fresh clone of c0a1784 (ECO and
 release1_0b_route,detailed route of release run signoff_1_0b (global-route estimates),0.069,0.0,0.006,0,0,19030.3,131689,58.0,signoff_1_0b.rst
 signoff_1_0b,release run 1.0: make signoff from a fresh clone of 8e27d5a (SIGNOFF PASS; layout-checks fail on correlation),0.0494,0.0,0.0125,0,0,19035.2,131733,58.0,signoff_1_0b.rst
 correlation_search_1_0b,correlation script with the per-layer search on the files of signoff_1_0b (no per-layer C reaches 20 % at the 90th percentile; lowest over 21 % and at most 22 %),,,,,,,,,correlation.rst
+power_breakdown_1_0b,power breakdown of release run signoff_1_0b (46.62 mW of cells and macro Liberty in 15 groups plus 26 mW fixed; target of release 1.1 64.4 mW),,,,,,,,,power_1_0.rst
+hold_error_1_0b,hold error of the global-route estimates against extracted wires on signoff_1_0b (worst -19.7 ps on hold-repaired endpoints at FF; -10.2 ps on those left within 10 ps of the target),,,,,,,,,hold_error_1_0.rst
+cts_trial_bufx12f,clock tree trials on the placement of signoff_1_0b (BUFx24/BUFx16f/BUFx12f tree buffers; BUFx12f balanced to 324.9 ps at SS on estimates against 338.8 ps),,,,,,,,,release_1_1_trial.rst
