@@ -41,13 +41,20 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 # Post-route ECO
 eco: $(RESULTS)/5_3_eco.odb
 
+# Repair, detailed route and report, each in a session of its own
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/eco.tcl $(BLOCK_DIR)/setup.tcl \
-	  $(BLOCK_DIR)/routing.tcl $(BLOCK_DIR)/eco.tcl
+	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/eco.tcl \
+	  flow/lib/eco_route.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/routing.tcl $(BLOCK_DIR)/eco.tcl
 
-$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco
+$(RESULTS)/5_3_eco_repaired.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco.log flow/lib/eco.tcl
+
+$(RESULTS)/5_3_eco_routed.odb: $(RESULTS)/5_3_eco_repaired.odb
+	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco_route.log flow/lib/eco_route.tcl
+
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_routed.odb
+	ECO_STEP=report $(RUN_OPENROAD) -log $(LOGS)/5_3_eco_report.log flow/lib/eco.tcl
 
 # Final database, views and GDS
 final: $(RESULTS)/6_final.gds

@@ -5,13 +5,22 @@ source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/routing.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 
-open_stage $::env(RESULTS_DIR)/5_route.odb
+# The stage runs in three sessions: repair (this script), detailed route (eco_route.tcl) and, with
+# ECO_STEP=report, extraction and timing of the rerouted block (this script again). Beside the timing data the
+# router peaked at 47,145 MB in run signoff_1_0b, over the route stage's 42,083 MB. In a session of its own it
+# peaked at 41,173 MB on the same routed database.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set eco $::env(RESULTS_DIR)/5_3_eco
+if {$step eq "report"} {
+  open_stage ${eco}_routed.odb
+} else {
+  open_stage $::env(RESULTS_DIR)/5_route.odb
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_repair_limits
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 set block [ord::get_db_block]
-set eco $::env(RESULTS_DIR)/5_3_eco
 define_process_corner -ext_model_index 0 X
 
 # OpenRCX reorders every wire it extracts and drops the router's patches on the way, so each routed net's
@@ -99,12 +108,39 @@ proc report_eco {tag} {
   return $figures
 }
 
+# Timing on the rerouted wires
+if {$step eq "report"} {
+  extract_routed $eco.spef
+  set figures [read [open $::env(REPORTS)/5_3_eco_before.txt]]
+  lappend figures {*}[report_eco after] after_router_markers [router_markers $::env(REPORTS)/5_3_eco_drc.rpt]
+  utl::teeFileBegin $::env(REPORTS)/5_3_eco_timing.rpt
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1
+  utl::teeFileEnd
+  write_metrics $::env(REPORTS)/5_3_eco.metrics
+  set metrics [open $::env(REPORTS)/5_3_eco.metrics a]
+  foreach {name value} $figures {
+    puts $metrics "$name $value"
+  }
+  close $metrics
+  puts [read [open $::env(REPORTS)/5_3_eco.rpt]]
+
+  # Misses that remain are left to sign-off, which lists each one.
+  write_stage $eco.odb
+  exit
+}
+
 # Parasitics of the routed database
 file delete $::env(REPORTS)/5_3_eco.rpt
 extract_routed $eco.spef
 set figures [report_eco before]
 set routed_markers [router_markers $::env(REPORTS)/5_route_drc.rpt]
 lappend figures before_router_markers $routed_markers
+set before [open $::env(REPORTS)/5_3_eco_before.txt w]
+puts $before $figures
+close $before
 set setup_before [sta::worst_slack_cmd max]
 
 # Snapshot of placement and connectivity
@@ -311,88 +347,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_co
 # The incremental pass cut the wire of core_clk next to its port pin and then stopped on its connectivity check
 # (DRT-0206), so the nets with the trunk's rule lose their wires here and are routed again on their guides, as
 # in the route stage.
-proc trunk_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
+set rerouted_trunk {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted_trunk [$net getName]
   }
-  return $nets
-}
-set rerouted_trunk [trunk_nets]
-foreach net $rerouted_trunk {
-  odb::dbWire_destroy [$net getWire]
 }
 puts "eco: [llength $rerouted_trunk] trunk nets to reroute"
 
-# Detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The
-# named nets lose their wires too and the route is run once more. A connectivity stop (DRT-0206) names its net
-# only on standard output, so the trunk nets are taken again then.
-set_thread_count $route_threads
-set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
-  set stuck [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
-  if {[llength $stuck] == 0 && [string match *DRT-0206* $message]} {
-    foreach net [trunk_nets] {
-      lappend stuck DRT-0206 [$net getName]
-    }
-  }
-  if {[llength $stuck] == 0} {
-    fail "detailed route: $message"
-  }
-  foreach {match name} $stuck {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
-    fail "detailed route, second run: $message"
-  }
-}
-set markers [router_markers $drc_report]
-puts "eco: $markers router markers"
-
-# Fill
-# The same filler cells as the route stage, with their SLVT twins.
-set fill_cells {}
-foreach cell $tech(fill_cells) {
-  if {[string match DECAP* $cell]} {
-    continue
-  }
-  lappend fill_cells $cell
-  set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $cell]
-  if {[[ord::get_db] findMaster $twin] ne "NULL"} {
-    lappend fill_cells $twin
-  }
-}
-filler_placement $fill_cells
-global_connect
-utl::teeFileBegin $::env(REPORTS)/5_3_eco_check_placement.rpt
-set placement_failed [catch {check_placement -verbose} result]
-utl::teeFileEnd
-if {$placement_failed} {
-  fail "check_placement: $result"
-}
-
-# Timing on the rerouted wires
-extract_routed $eco.spef
-lappend figures {*}[report_eco after] after_router_markers $markers
-utl::teeFileBegin $::env(REPORTS)/5_3_eco_timing.rpt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1
-utl::teeFileEnd
-write_metrics $::env(REPORTS)/5_3_eco.metrics
-set metrics [open $::env(REPORTS)/5_3_eco.metrics a]
-foreach {name value} $figures {
-  puts $metrics "$name $value"
-}
-close $metrics
-puts [read [open $::env(REPORTS)/5_3_eco.rpt]]
-
-# Misses that remain are left to sign-off, which lists each one.
-write_stage $eco.odb
+# Nets for the router
+# The global route above saved the guides of every net in the database, so the router's session finds the
+# changed nets without wires and with fresh guides.
+set reroute [open $::env(REPORTS)/5_3_eco_nets.txt w]
+puts $reroute [join [lsort [concat [dict keys $changed] $rerouted_trunk]] \n]
+close $reroute
+write_stage ${eco}_repaired.odb

@@ -1,0 +1,90 @@
+# Post-route ECO: detailed route of the repaired nets, and fill
+
+source $::env(FLOW_LIB)/common.tcl
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/routing.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+
+# The database alone is read, with no Liberty, constraints or parasitics, so that the router's peak stays at
+# the route stage's. Guides and routing layers come with the database from the repair session.
+set eco $::env(RESULTS_DIR)/5_3_eco
+read_db ${eco}_repaired.odb
+set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+set block [ord::get_db_block]
+
+# Nets to route
+set reroute [split [string trim [read [open $::env(REPORTS)/5_3_eco_nets.txt]]] \n]
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    fail "net $name of the reroute list is missing or still routed in ${eco}_repaired.odb"
+  }
+}
+puts "eco: [llength $reroute] nets to route"
+
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Detailed route
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The
+# named nets lose their wires too and the route is run once more. A connectivity stop (DRT-0206) names its net
+# only on standard output, so the trunk nets are taken again then.
+set_thread_count $route_threads
+set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
+file delete $drc_report
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
+  set stuck [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
+  if {[llength $stuck] == 0 && [string match *DRT-0206* $message]} {
+    foreach net [trunk_nets] {
+      lappend stuck DRT-0206 [$net getName]
+    }
+  }
+  if {[llength $stuck] == 0} {
+    fail "detailed route: $message"
+  }
+  foreach {match name} $stuck {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
+    fail "detailed route, second run: $message"
+  }
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+}
+puts "eco: $markers router markers"
+
+# Fill
+# The same filler cells as the route stage, with their SLVT twins.
+set fill_cells {}
+foreach cell $tech(fill_cells) {
+  if {[string match DECAP* $cell]} {
+    continue
+  }
+  lappend fill_cells $cell
+  set twin [string map {_ASAP7_75t_L _ASAP7_75t_SL} $cell]
+  if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+    lappend fill_cells $twin
+  }
+}
+filler_placement $fill_cells
+global_connect
+utl::teeFileBegin $::env(REPORTS)/5_3_eco_check_placement.rpt
+set placement_failed [catch {check_placement -verbose} result]
+utl::teeFileEnd
+if {$placement_failed} {
+  fail "check_placement: $result"
+}
+
+write_stage ${eco}_routed.odb
