@@ -492,9 +492,9 @@ clock leaves. The flops of one leaf net stay together on the chain, and the
 leaves follow each other along the placement's curve. A shift path from Q to
 SI is short, so its hold slack is mostly the skew between its two flops, and
 on one leaf that skew is nil. In release 1.0, 9,827 of the 10,981 delay cells
-repaired such paths. On that release's tree, the leaf order puts 14,896 of
-the 16,234 shift paths on one leaf (8,570 before) and leaves 231 under 10 ps
-of hold slack on estimates (3,329 before).
+repaired such paths. On a trial tree built on that release's placement, the leaf order puts 14,896 of
+the 16,234 shift paths on one leaf (8,570 before) and leaves 211 under 10 ps
+of hold slack on estimates (3,169 before).
 
 Floorplan
 ---------

@@ -172,12 +172,29 @@ foreach port $domains {
 }
 
 # Stitch
+# The buffer that the first stitch put at a scan-in port, if any, perhaps resized by repair since
+proc scan_in_buffer {index} {
+  global block
+  foreach iterm [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster [lindex $tech(min_buffer) 0]]
 set chain_report {}
 foreach index $scan_inputs chain $chains {
   lassign $chain port members
   set source_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set in_buffer [scan_in_buffer $index]
+  if {$in_buffer ne "NULL"} {
+    set source_net [[$in_buffer findITerm Y] getNet]
+  } elseif {[info exists scan_leaf_order] && $scan_leaf_order} {
+    fail "scan_stitch: scan_in\[$index\] has no input buffer from the first stitch"
+  }
   foreach inst $members {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -278,7 +295,12 @@ foreach net [$block getNets] {
 }
 
 # Input buffers at the scan-in ports
+# A second stitch keeps the buffers of the first, because insert_buffer stops on the parasitics that the clock
+# tree builder leaves (EST-0104).
 foreach index $scan_inputs {
+  if {[scan_in_buffer $index] ne "NULL"} {
+    continue
+  }
   set bterm [$block findBTerm "scan_in\[$index\]"]
   set pin [$bterm getBBox]
   insert_buffer -buffer_cell [lindex $tech(min_buffer) 0] -net [get_nets [[$bterm getNet] getName]] \
