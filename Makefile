@@ -112,10 +112,11 @@ include flow/ci.mk
 SIGNOFF_FLAGS ?=
 
 # Memory for the detailed router
-# The post-route ECO's router needed 48,164 MB (47.0 GiB) of memory and swap together at its peak in run
-# signoff_1_0 on 8 threads, and the kernel stopped the same route on a machine of 47.2 GiB without swap.
-# The limit leaves about 10 % above that peak.
-ROUTE_MEMORY_GIB := 52
+# The route stage's router peaked at 42,083 MB (41.1 GiB) in run signoff_1_0b on 8 threads. The post-route
+# ECO routes in a session that holds only the database, and on the same routed block its router peaked at
+# 41,173 MB, against 47,145 MB when it shared the session with the timing data. The limit leaves about 10 %
+# above the larger peak.
+ROUTE_MEMORY_GIB := 46
 ifneq ($(filter signoff route eco,$(MAKECMDGOALS)),)
   MACHINE_MEMORY_GIB := $(shell awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo)
   ifeq ($(shell [ "$(MACHINE_MEMORY_GIB)" -ge $(ROUTE_MEMORY_GIB) ] 2>/dev/null && echo ok),)

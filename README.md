@@ -64,11 +64,11 @@ unless `THREADS` is given (`make place THREADS=8`), and the detailed router alwa
 
 ## Memory
 
-The detailed router held 42.0 GB in the route stage of run `signoff_1_0b` on 8 threads. The ECO's router, which
-rerouted 98 nets, grew to 47.1 GB resident, and the worst 20-second sample held 47,866 MB of the machine's 48,327 MB
-in use, with 120 kB in a 16 GiB swap file added by hand before the run. In run `signoff_1_0`, without swap, the
-kernel stopped it at 49.0 GB. `make signoff`, `route` and `eco` therefore stop on a machine with less than 52 GiB of
-memory and swap together. A 48 GiB machine needs at least 4 GiB of swap, and a 64 GiB one none.
+The detailed router held 42,083 MB in the route stage of run `signoff_1_0b` on 8 threads. In that run the
+post-route ECO routed in the same session as its timing data, and its router grew to 47,145 MB, with 120 kB in a
+16 GiB swap file added by hand. The ECO now routes in a session that holds only the database: on the same routed
+block its router peaked at 41,173 MB, with 0 markers and the same database as the release. `make signoff`, `route`
+and `eco` stop on a machine with less than 46 GiB of memory and swap together, about 10 % above the larger peak.
 
 ## Test
 
