@@ -599,8 +599,9 @@ corner the early clock takes the same amount from the setup of the writes
 into the macro (``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``)
 and gives it to the read paths from ``rd_out``, so its cost to setup is
 counted at SS, where it is largest. In run ``signoff_1_0b`` the writes into
-the bank macros had at least 159 ps of setup at SS, so the offset costs
-nothing that the block needs.
+the bank macros had at least 96.8 ps of setup at SS (bank 4), so with the
+45 ps offset they keep about 50 ps. ``make macro-paths`` reports the worst
+setup and hold into each macro and at its gate's enable, at SS and FF.
 
 Insertion and skew are measured on the routed block with the sign-off
 extraction, at SS, TT and FF and in both modes, on every register clock pin

@@ -167,3 +167,13 @@ hold-error:
 	  --run $(RUN_NAME) --openroad $(OPENROAD) --threads $(THREADS) --jobs 2 \
 	  --repair-margin "$$(echo 'puts $$hold_target(route)' | cat $(BLOCK_DIR)/hold.tcl - | tclsh)" \
 	  --eco-margin "$$(echo 'puts $$eco_hold_margin' | cat $(BLOCK_DIR)/eco.tcl - | tclsh)"
+
+# Worst setup and hold into each macro and at the enable of its own clock gate, one corner a session
+.PHONY: macro-paths
+macro-paths:
+	@mkdir -p $(CHECKS_DIR)
+	for corner in ss ff; do \
+	  CORNER=$$corner SPEF=$(abspath $(RESULTS)/6_final.spef) OUT=$(abspath $(CHECKS_DIR))/macro_paths_$$corner.txt \
+	    $(RUN_OPENROAD) -log $(CHECKS_DIR)/macro_paths_$$corner.log scripts/macro_paths.tcl || exit 1; \
+	  cat $(CHECKS_DIR)/macro_paths_$$corner.txt; \
+	done

@@ -26,7 +26,7 @@ set clock_pad_delay 21.0
 # would arrive about a tree's depth ahead of the registers. We pad it to 45 ps ahead of the registers' target
 # at SS, which is about 33 ps at FF, where hold at its inputs binds. With the pads' 21 ps steps the macro lands
 # 34 to 56 ps under the target, so skew at SS stays under about 60 ps (80 ps limit) even when the macro is the
-# earliest sink. The writes into the bank macros had at least 159 ps of setup at SS in run signoff_1_0b, which
+# earliest sink. The writes into the bank macros had at least 96.8 ps of setup at SS in run signoff_1_0b, which
 # the offset comes out of.
 set macro_clock_early 45.0
 
