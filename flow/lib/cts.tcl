@@ -225,6 +225,9 @@ proc clock_branch_sinks {net} {
 
 # A gate whose clock reaches only SRAM macros
 proc macro_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
   set loads 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
