@@ -36,20 +36,41 @@ proc trunk_nets {} {
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch. The
 # named nets lose their wires too and the route is run once more. A connectivity stop (DRT-0206) names its net
 # only on standard output, so the trunk nets are taken again then.
+# The error itself says only its number, so the router's messages are kept in a file and read back. A stop on
+# a pin names the pin, not its net.
 set_thread_count $route_threads
 set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
+set route_messages $::env(REPORTS)/5_3_eco_route_messages.txt
 file delete $drc_report
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
-  set stuck [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
-  if {[llength $stuck] == 0 && [string match *DRT-0206* $message]} {
+utl::teeFileBegin $route_messages
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  set text [read [open $route_messages]]
+  set stuck {}
+  foreach {match name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $text] {
+    lappend stuck $name
+  }
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend stuck [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $stuck] == 0 && [string match *DRT-0206* "$message $text"]} {
     foreach net [trunk_nets] {
-      lappend stuck DRT-0206 [$net getName]
+      lappend stuck [$net getName]
     }
   }
   if {[llength $stuck] == 0} {
     fail "detailed route: $message"
   }
-  foreach {match name} $stuck {
+  foreach name $stuck {
+    puts "eco: $name loses its wire after $message"
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
