@@ -163,7 +163,7 @@ the run that gave them.
      - serious
      - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
      - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
-     - open
+     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; sign-off hold open until the release 1.1 run
    * - R11-4
      - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
      - minor

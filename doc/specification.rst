@@ -849,7 +849,14 @@ error among the endpoints that the repair leaves near it. In run
 its 20 ps target lost at most 10.2 ps at FF once routed and extracted, so at
 15 ps such an endpoint keeps about 5 ps, which is the ECO's target. The
 larger errors, up to 19.7 ps, all fell on endpoints whose estimates were over
-30 ps (run record Hold error of the global-route estimates, release 1.0). We
+30 ps (run record Hold error of the global-route estimates, release 1.0). On
+the first routed trial of release 1.1 the largest errors near the target
+reached 14.8 ps, all on the queue's input registers fed from the
+``prim_data`` ports, and no endpoint fell under zero before the ECO (worst
++2.8 ps at FF), which then repaired the 2 endpoints under 5 ps (run record
+Release 1.1 trials). We keep 15 ps rather than that error plus a guard,
+because a 20 ps target would put delay cells back on about 7,500 shift paths.
+We
 repair at the clock tree stage to the same target because a delay cell costs
 no reroute there, and global route repairs setup first and then hold, with
 40 ps of setup kept on its estimates, because against its full 70 ps margin

@@ -59,3 +59,150 @@ ports and stopped on the parasitics that the tree builder leaves (EST-0104),
 in the first trial run below and in this test. The second stitch now keeps
 the input buffers of the first, found by connectivity, since repair may have
 resized one (``scan_in[9]`` had become a BUFx3).
+
+Trial run
+---------
+
+``make signoff THREADS=8`` ran in a fresh clone of commit afece14 with an
+empty build folder. The clock tree stage stopped twice: on the second scan
+stitch (EST-0104, above) and on the macro-gate test, which asked the register
+drivers for a GCLK pin they do not have (``invalid command name "NULL"``).
+Each time the fix was committed (b28192e, 379e03f), pulled into the same
+clone and ``make signoff`` started again; the content stamps kept every stage
+whose inputs had not changed, and placement ran again after the first fix
+because it stitches the chains with the same script. So the run spans three
+commits and is a trial, not a release run. Another process routed the
+release 1.0 database beside its synthesis and first placement.
+
+===========================  =======  ================================  ================================
+stage                        minutes  trial                             run ``signoff_1_0b``
+===========================  =======  ================================  ================================
+synthesis                    2.2      110,059 cells                     110,194 cells
+floorplan and power grid     2.6
+placement                    13.5     118,051 cells, +40.6 ps setup     118,638 cells, +41 ps
+                                      at SS on estimates
+clock tree and shift hold    22.2     121,213 cells, +65.1 ps setup,    124,688 cells, +59 ps, +10 ps
+                                      +15.0 ps hold, 1,149 delay cells  hold, 4,058 delay cells
+global route and repair      22.6     +70.0 ps setup, 157 endpoints     129 minutes, 7,190 endpoints
+                                      under 15 ps, 115 delay cells      under 20 ps
+detailed route               56       0 markers, 121,444 cells, 55.6 %  68 minutes, 0 markers,
+                                      router peak 41,253 MB             131,689 cells, 42,083 MB
+===========================  =======  ================================  ================================
+
+The minutes are read from the times of the stage outputs. The clock tree
+stage found 1,222 endpoints under its 15 ps hold target and put in 1,149
+delay cells, where release 1.0 found 4,077 under 10 ps, because the leaf
+order leaves few shift paths short. The shift-mode pass found no hold
+violation. The macro gates landed as planned: on the stage's estimates the
+bank macro gates' branches ended at 252.4 to 264.5 ps at SS and each got one
+pad toward its 280.9 ps aim (the registers' 325.9 ps less 45 ps), and the
+queue macro's ended at 271.8 ps and got none::
+
+   clock: macro gate gen_bank\[0\].u_bank.u_macro_gate.u_icg 264.5 ps with 1 pads
+   clock: macro gate gen_bank\[4\].u_bank.u_macro_gate.u_icg 255.0 ps with 1 pads
+   clock: macro gate u_queue.u_macro_gate.u_icg 271.8 ps with 0 pads
+   clock: 133 branches balanced to 325.9 ps with 109 delay buffers
+
+Global route repaired setup first, from +21.7 ps (a write into the bank 4
+macro, which the early clock now shortens) to +70.0 ps, and then hold with
+its 40 ps setup margin. It took 22.6 minutes against 129.
+
+Post-route ECO
+--------------
+
+The repair session found, on extracted wires::
+
+   before
+     ss  worst setup slack     38.7 ps, worst hold slack     26.4 ps
+     ff  worst setup slack    282.9 ps, worst hold slack      2.8 ps
+     tt  worst setup slack    212.9 ps, worst hold slack     12.6 ps
+     max slew violations 61, max capacitance violations 1
+     register clock pins over 60 ps at tt: 0
+
+It put in 50 buffers on 40 nets for slew, sized no clock driver (no register
+clock pin at or over 55 ps at TT on the BUFx12f tree), and found 2 endpoints
+under its 5 ps hold target, which got 2 delay cells. 118 nets and the 4
+trunk nets lost their wires. The route session then stopped on a pin that the
+ECO had not touched::
+
+   [ERROR DRT-1231] Pin gen_bank\[4\].u_bank.tail_valid_q\[3\]$_SDFF_PP0_/SI does not have access point
+   FLOW FAIL: detailed route: DRT-1231
+
+Its retry looked for a net name in the error value, which holds only the
+message number, so it found none and stopped. The fix (8b2885a) reads the
+router's messages from a file and takes the net of a named pin as well. The
+route session was then run again by hand on the same repaired database with
+the fixed script, and the steps after it (ECO report, final stage, a partial
+sign-off and the project's clock, macro-path and power reports) were run by
+hand too, because ``make`` would have redone the whole ECO for the changed
+script.
+
+The second run of the route session freed the named pin's net and routed
+again, but stopped at its iteration limit with 22 markers::
+
+   eco: _006410_ loses its wire after DRT-1231
+   violations by iteration, first run:  1390, 34, then the stop at 22
+   violations by iteration, second run: 1412, 56, 41, 22, 22, 22, 22
+   eco: 22 router markers
+
+They are 9 shorts, 8 cut spacing, 3 end-of-line keep-out, 1 end-of-line
+spacing and 1 metal spacing marker on M2 and M3, most between the ECO's new
+nets (``net26642``, ``net26671`` and others) and their neighbours. On the
+same routed database of release 1.0 the ECO's 102 nets converged to 0
+markers in three iterations. Before the stop the router held 40,764 MB. A
+fresh ``pin_access`` on the repaired database gave the pin of the stop one
+access point, as the database already held, so the stop did not come from a
+pin left without access points by the repair.
+
+The report session then gave, on the extracted wires::
+
+   after
+     ss  worst setup slack     41.1 ps, worst hold slack     26.1 ps
+     ff  worst setup slack    280.5 ps, worst hold slack      5.1 ps
+     tt  worst setup slack    210.4 ps, worst hold slack     15.0 ps
+     max slew violations 9, max capacitance violations 0
+     register clock pins over 60 ps at tt: 0
+
+Setup and hold are met at every corner, and no register clock pin is over
+60 ps at TT. Nine pins stay over the slew limit, on nets that the ECO itself
+made and sized without a wire estimate (EST-0027), and the 22 router markers
+stand. With these two misses the trial would fail the sign-off's
+electrical, routing and DRC checks, so the ECO must converge before the
+release run: its slew repair put in 50 buffers against 25 in release 1.0
+(61 pins over the limit before it, against 29).
+
+The final stage, a partial sign-off (power, slack, clocks, electrical,
+parasitics and goals) and the project's clock, macro-path and power reports
+were started on this database by hand. They had not finished when this
+record was written, so the trial gives no power figure.
+
+Hold error on the trial
+-----------------------
+
+``make hold-error`` measured the global-route estimate's error again on the
+trial's own databases (``4_cts.odb``, ``5_1_grt.odb`` and ``5_route.odb``
+extracted), as the specification asks of the first routed run of release
+1.1::
+
+   delay cells at global route 1302, at the clock tree 1149 (0 of them removed at global route), added by the global-route repair 153
+   mode func
+     worst hold at ff: estimate +13.5, extracted +2.8
+     ff all             34187   0.1 %   -12.6     1 %    -7.2     5 %    -4.1    50 %    -0.7  worst   -22.9
+     ff repaired        13527   0.1 %   -10.1     1 %    -4.2     5 %    -1.4    50 %    -0.4  worst   -14.8
+   mode scan_shift
+     worst hold at ff: estimate +15.0, extracted +9.2
+     ff repaired         2245   0.1 %   -10.5     1 %    -4.7     5 %    -1.7    50 %    -0.5  worst   -12.4
+
+No endpoint fell under zero before the ECO (worst +2.8 ps at FF). The
+largest errors near the 15 ps target are all on the queue's input registers
+(``u_queue.input_data_q``), fed from the ``prim_data`` ports: -14.8 ps on
+``input_data_q[48]`` (estimate +20.0, extracted +5.2) and -12.7 ps on
+``input_data_q[11]`` (estimate +15.5, extracted +2.8). That is 4.6 ps more
+than the -10.2 ps measured on release 1.0, so the 5 ps guard is used up on
+this class of path, and the target holds only because the ECO repairs what
+falls under 5 ps (2 endpoints in this trial). The worst error plus the
+5 ps guard would now give 20 ps. The target stays at 15 ps for the release
+run, because no endpoint fell under zero and a 20 ps target would put delay
+cells back on the shift paths, about 7,500 of which have under 20 ps of hold
+slack on the clock tree stage's estimates. The port input nets remain a
+listed weakness of the estimate.

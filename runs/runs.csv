@@ -33,3 +33,4 @@ correlation_search_1_0b,correlation script with the per-layer search on the file
 power_breakdown_1_0b,power breakdown of release run signoff_1_0b (46.62 mW of cells and macro Liberty in 15 groups plus 26 mW fixed; target of release 1.1 64.4 mW),,,,,,,,,power_1_0.rst
 hold_error_1_0b,hold error of the global-route estimates against extracted wires on signoff_1_0b (worst -19.7 ps on hold-repaired endpoints at FF; -10.2 ps on those left within 10 ps of the target),,,,,,,,,hold_error_1_0.rst
 cts_trial_bufx12f,clock tree trials on the placement of signoff_1_0b (BUFx24/BUFx16f/BUFx12f tree buffers; BUFx12f balanced to 324.9 ps at SS on estimates against 338.8 ps),,,,,,,,,release_1_1_trial.rst
+release_1_1_trial,trial of the release 1.1 flow over commits afece14 to 8b2885a (ECO route by hand: 22 router markers and 9 slew misses; setup +41.1 ps at SS and hold +5.1 ps at FF after the ECO),0.0411,0.0,0.0051,0,22,17648.9,121444,55.6,release_1_1_trial.rst

@@ -44,14 +44,24 @@ power. The 72.62 mW includes the specification's fixed 26 mW for the macros (3 m
 
 Release 1.0 (commit 8e27d5a, tag `v1.0`) gave SIGNOFF PASS for `binner` in run `signoff_1_0b` (28 checks,
 `make signoff THREADS=8` in a fresh clone), and its release bars passed (29). It is not signed off against every
-target because of the C miss below, so `make layout-checks` failed and `make signoff` ended with status 2. Release
-1.1 (power and area recovery) is in progress and not yet signed off.
+target because of the C miss below, so `make layout-checks` failed and `make signoff` ended with status 2.
+
+Release 1.1 (power and area recovery) is in progress and not signed off. Its changes have landed: a clock gate for
+each bank macro, a BUFx12f clock tree, chains stitched in leaf order, hold targets from the estimate error, and an
+ECO that routes in a session of its own. The power target is 64.4 mW, from the breakdown of release 1.0
+(`runs/power_1_0.rst`). One trial of the new flow (`runs/release_1_1_trial.rst`, spanning four commits) used
+1,302 delay cells at global route against 10,965, took 23 minutes in global route against 129, and met
+setup and hold at every corner after its ECO. Its ECO route did not converge: it stopped once on a pin without an
+access point and ended with 22 router markers and 9 pins over the slew limit, so the flow is not yet ready for the
+release run.
 
 - The pre-route wire C misses its 90th-percentile limit, 22.7 % against 20 %. A per-layer value cannot see a net's
   neighbours, and after three fits a search found no non-negative per-layer values under 21 %
   (`runs/correlation.rst`). The miss stands in `signoff/pending`.
-- Global route took 129 minutes in that run, nearly all in hold repair, since every delay cell it tries reroutes
-  nets and rechecks setup (`runs/hold_global_route.rst`). A lower setup margin for it has not been run.
+- Global route took 129 minutes in run `signoff_1_0b`, nearly all in hold repair (`runs/hold_global_route.rst`). In
+  the release 1.1 trial it took 23 minutes with hold repaired to 15 ps under a 40 ps setup margin.
+- The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.8 ps at FF
+  (release 1.1 trial), which uses up the guard of the 15 ps target; the ECO repairs what falls under 5 ps.
 - The ECO's repair has no wire estimate for its new nets (EST-0027), but left no slew or load miss.
 
 ## Build
