@@ -488,13 +488,18 @@ a synchronizer's first stage. The scan ports stand in the RTL with the
 outputs tied low until the chains are stitched.
 
 Once the clock tree stands, we stitch the chains again in the order of their
-clock leaves. The flops of one leaf net stay together on the chain, and the
-leaves follow each other along the placement's curve. A shift path from Q to
-SI is short, so its hold slack is mostly the skew between its two flops, and
-on one leaf that skew is nil. In release 1.0, 9,827 of the 10,981 delay cells
-repaired such paths. On a trial tree built on that release's placement, the leaf order puts 14,896 of
-the 16,234 shift paths on one leaf (8,570 before) and leaves 211 under 10 ps
-of hold slack on estimates (3,169 before).
+clock leaves. The placement's curve is cut into windows of 64 flops, about
+two of the tree's sink clusters, and within a window the flops of one leaf
+net follow each other. A shift path from Q to SI is short, so its hold slack
+is mostly the skew between its two flops, and on one leaf that skew is nil.
+In release 1.0, 9,827 of the 10,981 delay cells repaired such paths. On a
+trial tree built on that release's placement, the windows put 13,312 of the
+16,234 shift paths on one leaf (8,570 before) and leave 930 under 10 ps of
+hold slack on estimates (3,169 before), with the chains' wire at 42.5 mm
+(30.1 mm before) and no more hops over 50 um than before (18). We keep the
+windows because ordering whole leaves one after the other, as the first
+trial of release 1.1 did, doubled the chains' wire and left 234 hops over
+50 um, and the post-route ECO then had to buffer many of them.
 
 Floorplan
 ---------

@@ -107,6 +107,35 @@ Global route repaired setup first, from +21.7 ps (a write into the bank 4
 macro, which the early clock now shortens) to +70.0 ps, and then hold with
 its 40 ps setup margin. It took 22.6 minutes against 129.
 
+Leaf order, second form
+-----------------------
+
+Most of the ECO's slew buffers sat on shift paths that the leaf order had
+stretched across the die, for example from ``gen_tester[6].u_tester.tile_y[2]``
+to the SI pin of ``gen_bank[4].u_bank.tail_valid_q[3]``, the pin of the
+route stop below. Ordering whole leaves by their mean place on the curve
+jumps wherever a leaf's flops spread widely. On the trial's clock tree
+database the chains held 67.2 mm of wire and 234 hops over 50 um (driver to
+SI, Manhattan), against 30.2 mm and 18 in run ``signoff_1_0b``, whose 18
+include the hops from the scan-in ports.
+
+Two other orders were tried on the BUFx12f trial tree of release 1.0's
+placement, with the same test as above:
+
+=========================  ============  ==========  ===========  ==========
+order                      same leaf     wire, mm    hops over    under 10
+                                                     50 um        ps
+=========================  ============  ==========  ===========  ==========
+curve (release 1.0)        8,570         30.1        18           3,169
+whole leaves, mean place   14,896        67.2 (a)    234 (a)      211
+whole leaves, nearest      14,896        43.6        31           424
+windows of 64 flops        13,312        42.5        18           930
+=========================  ============  ==========  ===========  ==========
+
+(a) on the trial's own tree. The release takes the windows: no hop leaves
+its window, so the chains gain no long net, at the cost of more shift paths
+for hold repair than the whole-leaf orders.
+
 Post-route ECO
 --------------
 

@@ -89,32 +89,34 @@ if {![array size domain_flops]} {
 }
 
 # Leaf order
-# Once the clock tree stands, the flops of one leaf net stay together on the chain, and the leaves follow each
-# other in the order of their mean place on the curve. Most shift paths then start and end on one leaf buffer,
-# with no skew for hold repair to pad.
+# Once the clock tree stands, the curve is cut into windows of scan_leaf_window flops, and within a window the
+# flops of one leaf net follow each other, leaves in the order in which the curve meets them. Most shift paths
+# then start and end on one leaf buffer, with no skew for hold repair to pad, and no hop leaves its window.
+# Walking whole leaves one after the other instead, in the order of their mean place on the curve, doubled the
+# chains' wire and left 234 hops over 50 um, which the post-route ECO had to buffer.
 if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  if {![info exists scan_leaf_window]} {
+    set scan_leaf_window 64
+  }
   foreach port [array names domain_flops] {
-    array unset leaf_members
-    foreach entry $domain_flops($port) {
-      lappend leaf_members([[[lindex $entry 1] findITerm CLK] getNet]) $entry
-    }
-    set groups {}
-    foreach leaf [array names leaf_members] {
-      set members [lsort -integer -index 0 $leaf_members($leaf)]
-      set total 0.0
-      foreach entry $members {
-        set total [expr {$total + [lindex $entry 0]}]
+    set ordered [lsort -integer -index 0 $domain_flops($port)]
+    set walk {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $scan_leaf_window} {
+      array unset leaf_members
+      set leaves {}
+      foreach entry [lrange $ordered $first [expr {$first + $scan_leaf_window - 1}]] {
+        set leaf [[[lindex $entry 1] findITerm CLK] getNet]
+        if {![info exists leaf_members($leaf)]} {
+          lappend leaves $leaf
+        }
+        lappend leaf_members($leaf) $entry
       }
-      lappend groups [list [expr {$total / [llength $members]}] $members]
+      foreach leaf $leaves {
+        lappend walk {*}$leaf_members($leaf)
+      }
     }
     set position 0
-    set ordered {}
-    foreach group [lsort -real -index 0 $groups] {
-      foreach entry [lindex $group 1] {
-        lappend ordered [list [incr position] [lindex $entry 1]]
-      }
-    }
-    set domain_flops($port) $ordered
+    set domain_flops($port) [lmap entry $walk {list [incr position] [lindex $entry 1]}]
   }
 }
 

@@ -52,8 +52,9 @@ ECO that routes in a session of its own. The power target is 64.4 mW, from the b
 (`runs/power_1_0.rst`). One trial of the new flow (`runs/release_1_1_trial.rst`, spanning four commits) used
 1,302 delay cells at global route against 10,965, took 23 minutes in global route against 129, and met
 setup and hold at every corner after its ECO. Its ECO route did not converge: it stopped once on a pin without an
-access point and ended with 22 router markers and 9 pins over the slew limit, so the flow is not yet ready for the
-release run.
+access point and ended with 22 router markers and 9 pins over the slew limit. Most of the ECO's buffers sat on shift
+paths that the leaf order had stretched across the die, so the chains are now ordered by leaf only within windows of
+64 flops; that order has been tried only on a trial clock tree, not through routing.
 
 - The pre-route wire C misses its 90th-percentile limit, 22.7 % against 20 %. A per-layer value cannot see a net's
   neighbours, and after three fits a search found no non-negative per-layer values under 21 %
