@@ -202,8 +202,40 @@ release run: its slew repair put in 50 buffers against 25 in release 1.0
 
 The final stage, a partial sign-off (power, slack, clocks, electrical,
 parasitics and goals) and the project's clock, macro-path and power reports
-were started on this database by hand. They had not finished when this
-record was written, so the trial gives no power figure.
+were started on this database by hand. The clock report
+(``scripts/clock_tree_report.py`` on ``6_final.odb`` and its SPEF, both
+modes, every corner) gave the same figures in both modes::
+
+   mode and corner  clock        sinks  insertion ps  earliest ps  skew ps    macro pins ps
+   func ss          core_clk     15953         327.1        268.5     58.5   268.5 to 288.1
+   func ff          core_clk     15953         233.5        182.7     50.8   182.7 to 201.1
+   func tt          core_clk     15953         265.0        212.4     52.6   212.4 to 231.3
+
+Insertion fell from 339.8 to 327.1 ps at SS with the BUFx12f tree, and skew
+rose from 52.8 to 58.5 ps, set by the bank 5 macro, now the earliest sink.
+Each macro's offset against the mean arrival at the registers of its own
+unit:
+
+=================  ==============  ==============  ==============
+macro              SS, ps          FF, ps          TT, ps
+=================  ==============  ==============  ==============
+bank 0             15.9            14.9            14.7
+bank 1             18.1            17.9            17.5
+bank 2             22.7            22.5            22.2
+bank 3             18.2            16.8            16.8
+bank 4             27.3            23.9            24.7
+bank 5             34.2            29.7            30.7
+bank 6             24.5            19.3            20.7
+bank 7             36.3            28.9            31.1
+queue              27.4            21.9            23.8
+=================  ==============  ==============  ==============
+
+Against the registers' mean the macros are 15 to 36 ps early at SS and 15
+to 30 ps at FF, less than the 45 ps aimed at against the latest branch at
+SS, because the mean register arrives about 20 ps before the latest. In
+release 1.0 the same offsets were -16.3 to +5.0 ps at SS. The partial
+sign-off had not finished when this record was written, so the trial gives
+no power figure.
 
 Hold error on the trial
 -----------------------
