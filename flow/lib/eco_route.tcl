@@ -37,17 +37,44 @@ proc trunk_nets {} {
 # named nets lose their wires too and the route is run once more. A connectivity stop (DRT-0206) names its net
 # only on standard output, so the trunk nets are taken again then.
 # The error itself says only its number, so the router's messages are kept in a file and read back. A stop on
-# a pin names the pin, not its net.
+# a pin names the pin, not its net. A new stop on another pin is handled the same way, up to three runs.
+# Markers can also stand still through the last iterations, with the iterations taking no time (22 shorts and
+# cut spacings in the release 1.1 trial, most on the ECO's new nets). The nets they name then lose their wires
+# and are routed again from their guides, in the same count of runs.
 set_thread_count $route_threads
 set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
 set route_messages $::env(REPORTS)/5_3_eco_route_messages.txt
-file delete $drc_report
-utl::teeFileBegin $route_messages
-set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]
-utl::teeFileEnd
-if {$failed} {
-  set text [read [open $route_messages]]
+set attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  utl::teeFileBegin $route_messages
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]
+  utl::teeFileEnd
   set stuck {}
+  if {!$failed} {
+    set markers 0
+    if {[file exists $drc_report]} {
+      set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+    }
+    if {$markers == 0 || $attempt == $attempts} {
+      break
+    }
+    # Markers that the router's last iterations left standing: the nets that they name lose their wires
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read [open $drc_report]]] {
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ {}} $name]
+      }
+      lappend stuck $name
+    }
+    set stuck [lsort -unique $stuck]
+    if {[llength $stuck] == 0} {
+      break
+    }
+    set message "$markers router markers"
+  } elseif {$attempt == $attempts} {
+    fail "detailed route, run $attempt of $attempts: $message"
+  }
+  set text [expr {$failed ? [read [open $route_messages]] : ""}]
   foreach {match name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $text] {
     lappend stuck $name
   }
@@ -61,7 +88,7 @@ if {$failed} {
       }
     }
   }
-  if {[llength $stuck] == 0 && [string match *DRT-0206* "$message $text"]} {
+  if {$failed && [llength $stuck] == 0 && [string match *DRT-0206* "$message $text"]} {
     foreach net [trunk_nets] {
       lappend stuck [$net getName]
     }
@@ -70,21 +97,18 @@ if {$failed} {
     fail "detailed route: $message"
   }
   foreach name $stuck {
-    puts "eco: $name loses its wire after $message"
+    puts "eco: $name loses its wire after $message (run $attempt of $attempts)"
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  }
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_end_iteration -verbose 1} message]} {
-    fail "detailed route, second run: $message"
   }
 }
 set markers 0
 if {[file exists $drc_report]} {
   set markers [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
 }
-puts "eco: $markers router markers"
+puts "eco: $markers router markers after run $attempt"
 
 # Fill
 # The same filler cells as the route stage, with their SLVT twins.
