@@ -267,3 +267,37 @@ run, because no endpoint fell under zero and a 20 ps target would put delay
 cells back on the shift paths, about 7,500 of which have under 20 ps of hold
 slack on the clock tree stage's estimates. The port input nets remain a
 listed weakness of the estimate.
+
+Power of the trial
+------------------
+
+The partial sign-off above did not finish in its session. The power check
+alone was run again later on the trial's final database
+(``signoff run signoff/binner.toml --only power -j 4`` with its own
+``--out``, in the trial's clone at commit 8b2885a) and passed its items::
+
+   PASS  power        4 of 4 items passed, 437 s
+   figures: power_mw=64.264
+
+``scripts/power_breakdown.py`` read that power table, activity and final
+netlist (the breakdown of ``make power-breakdown``, run by hand on a folder
+that links the trial's files where the script looks for them)::
+
+   table total 38.264 mW (internal 27.748, switching 9.008, leakage 1.508)
+   sign-off power 64.264 mW, table plus fixed 64.264 mW
+
+   group                             release 1.0  trial   change
+   macro clock pins (bank)                 9.828   8.528   -1.300
+   clock: branch pads                      1.678   0.620   -1.058
+   clock: tree and leaf buffers           13.880   8.127   -5.753
+   clock: clock gates (ICG)                0.227   0.275   +0.048
+   delay cells (HB)                        0.146   0.035   -0.111
+   register clock pins                     9.059   9.001   -0.058
+
+The three clock measures saved 8.11 mW against the 8.06 mW estimated for
+them (``runs/power_1_0.rst``), and the trial's 64.26 mW is 0.14 mW under the
+release's 64.4 mW target. The trial's scan chains are the whole-leaf order,
+with 67.2 mm of chain wire; the release run's window order has 42.5 mm on
+estimates, so its shift nets, which switch with the flops' outputs in the
+workload too, should charge less. The trial had 1,304 delay cells (769 on
+shift paths, 526 before other logic inputs, 9 between functional flops).
