@@ -13,6 +13,8 @@ DIE_UM = (0.0, 0.0, 301.374, 190.350)
 CORE_UM = (2.160, 2.160, 299.214, 188.190)
 ASPECT = 1.6
 UTILIZATION_PCT = 53.0
+# A netlist changed after the freeze may fill the frozen outline this much under the target (points)
+UTILIZATION_BELOW_PCT = 0.5
 
 # Hold allowance of the outline: five HB1 cells on each macro input and 0.28 a scan flop
 HOLD_CELL = "HB1xp67_ASAP7_75t_L"
@@ -164,7 +166,10 @@ try:
     hold_cells = HOLD_CELLS_PER_MACRO_INPUT * macro_inputs + HOLD_CELLS_PER_FLOP * scan_flops
     hold_area = hold_cells * area(hold_master, square)
     planned = 100.0 * (areas["cells"] + hold_area + areas["macros"]) / core_area
-    utilization_range = (UTILIZATION_PCT * (1 - site_width / core_width), UTILIZATION_PCT)
+    # The outline was sized at RTL freeze to 53 % of the frozen netlist, rounded up to whole rows and sites, and
+    # stays fixed. A netlist changed after the freeze (release 1.1's bank macro gates) may therefore fill it to a
+    # little under 53 %, never over, and no further under than the allowance below.
+    utilization_range = (UTILIZATION_PCT - UTILIZATION_BELOW_PCT, UTILIZATION_PCT)
     if not utilization_range[0] - 1e-6 <= planned <= utilization_range[1] + 1e-6:
         problems.append(f"utilization {planned:.2f} % at the floorplan is outside {utilization_range[0]:.2f} "
                         f"to {utilization_range[1]:.2f} %")

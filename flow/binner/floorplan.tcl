@@ -34,11 +34,23 @@ set core_area [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
 lassign [site_size $tech(site)] site_width row_height
 set core_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "outline: cells %.1f um2 after the swap, hold allowance %.1f um2 (%d macro inputs, %d flops), macros %.1f um2" \
   $cell_area $hold_area $macro_inputs $flops $macro_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: this netlist at %.0f %% would need a core of %.3f x %.3f um" [expr {100 * $utilization}] \
+  $core_width $core_height]
+
+# The outline was fixed at RTL freeze (specification, section Floorplan), so a netlist changed since then keeps
+# the frozen core. Its utilization there may lie a little under the target, never over it.
+lassign $frozen_core core_width core_height
+set planned [expr {100.0 * ($cell_area + $hold_area + $macro_area) / ($core_width * $core_height)}]
+if {$planned > 100 * $utilization + 1e-6 || $planned < 100 * $utilization - $utilization_below} {
+  fail [format "utilization %.2f %% of the frozen core is outside %.2f to %.2f %%" $planned \
+    [expr {100 * $utilization - $utilization_below}] [expr {100 * $utilization}]]
+}
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "outline: frozen core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" $core_width $core_height \
+  $die_width $die_height $planned]
 
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,11 +16,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
 # VDD and VSS pair centred on a coordinate
-proc add_strap_pair {layer centre origin} {
+# The grid starts each pair with VSS on its west side unless told otherwise.
+proc add_strap_pair {layer centre origin args} {
   global strap_width strap_spacing
   set offset [expr {$centre - $origin - $strap_width - $strap_spacing / 2}]
   add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_spacing \
-    -offset $offset -pitch [expr {4 * $strap_width}] -number_of_straps 1 -snap_to_grid
+    -offset $offset -pitch [expr {4 * $strap_width}] -number_of_straps 1 -snap_to_grid {*}$args
 }
 
 # M9 over each macro and each bank channel
@@ -53,6 +54,19 @@ foreach gap $gaps {
     add_strap_pair M9 [um [expr {($left + $right) / 2}]] $core_left
   }
 }
+
+# M9 at the rows' west end beside the queue
+# The channel strap above the queue stands over the queue's pin keep-out, where the rows are cut, so the rails
+# east of the keep-out were fed from the east only, over 11 um of rail. The block's worst VDD drop lay at their
+# west end in run signoff_1_0b (2.08 %) and in the first release 1.1 run (2.59 %, over the 2.5 % limit, with
+# three tree buffers on one such rail). A pair with VDD on its west side, starting just inside the rows, feeds
+# them there. Above the south band it stands over the next bank and the bank's halo, clear of the channel's rows
+# (which end 2 um before the bank), so it adds no via stack in front of that bank's pins. The strap snaps west by
+# up to one M9 pitch, which the inset allows for.
+set queue_box [[lindex [macros_matching *u_queue*u_macro*] 0] getBBox]
+set rows_west [expr {[um [$queue_box xMax]] + $queue_keepout}]
+add_strap_pair M9 [expr {$rows_west + $queue_strap_inset + $strap_width + $strap_spacing / 2}] $core_left \
+  -starts_with POWER
 
 # Vias
 # A stack as wide as its M9 strap puts a 1.6 um bar on M3 to M8 at every rail, which walls off the M3 tracks

@@ -6,6 +6,9 @@ set design binner
 set utilization 0.53
 set aspect_ratio 1.6
 set die_margin 2.16
+# Core fixed at RTL freeze of release 1.0 (53 % of that netlist), and how far under 53 % a later netlist may fill it
+set frozen_core {297.054 186.030}
+set utilization_below 0.5
 set hold_cell HB1xp67_ASAP7_75t_L
 set hold_cells_per_macro_input 5
 set hold_cells_per_flop 0.28
@@ -23,6 +26,8 @@ set scan_exclude {u_core_reset.* u_fabric_reset.*}
 set rail_width 0.018
 set strap_width 1.6
 set strap_spacing 1.6
+# Gap from the rows' west end beside the queue to the VDD strap that feeds them
+set queue_strap_inset 2.0
 set macro_m8_pitch 10.8
 set stack_columns 2
 set macro_stack_columns 4
