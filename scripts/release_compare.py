@@ -10,7 +10,8 @@ Each run is given as NAME=BUILD, where BUILD is the build folder of a `make sign
   checks/clock.log                 insertion, skew and each macro's offset (make layout-checks),
                                    or the file given by --clock NAME=LOG
   flow/<design>/logs/*.log         stage times, from the logs' modification times, with --start NAME=EPOCH
-  a memory sampler's log           router peaks, with --memory NAME=LOG (lines "epoch pid rss_kB comm args")
+  flow/<design>/logs/5_*.log       the detailed router's own peak memory (DRT-0267)
+  a memory sampler's log           resident peaks, with --memory NAME=LOG (lines "epoch pid rss_kB comm args")
 
 A figure that a run's files do not hold is printed as "not in the files", never as zero, and the script
 exits non-zero if a required file is missing or a table it needs has no rows.
@@ -155,6 +156,18 @@ def stage_times(build, design, start):
     return minutes
 
 
+def router_peaks(build, design):
+    """The detailed router's own peak figures (DRT-0267 'peak = N (MB)') in each stage log that has them."""
+    folder = os.path.join(build, "flow", design, "logs")
+    peaks = {}
+    for name in sorted(os.listdir(folder)):
+        if name.startswith("5_") and name.endswith(".log"):
+            found = re.findall(r"peak = ([\d.]+) \(MB\)", open(os.path.join(folder, name), errors="replace").read())
+            if found:
+                peaks[name[:-4]] = max(float(value) for value in found)
+    return peaks
+
+
 def memory(path):
     peaks = {}
     for line in open(need(path)):
@@ -194,6 +207,7 @@ def main():
             start = extra["start"].get(name)
             times[name] = stage_times(build, args.design, float(start) if start else None)
         peaks = {name: memory(path) for name, path in extra["memory"].items()}
+        routers = {name: router_peaks(build, args.design) for name, build in runs}
     except Failure as error:
         print(f"RELEASE_COMPARE FAIL: {error}")
         return 1
@@ -256,6 +270,10 @@ def main():
     print("Minutes per stage (from the stage logs' times)")
     for stage in list(dict.fromkeys(list(times[names[0]]) + list(times[names[1]]))):
         row(stage, [get(times[name], stage, "{:.1f}") for name in names], width=52)
+    print()
+    print("Detailed router's own peak (MB, DRT-0267 in the stage logs)")
+    for log in list(dict.fromkeys(list(routers[names[0]]) + list(routers[names[1]]))):
+        row(log, [get(routers[name], log, "{:.0f}") for name in names])
     if peaks:
         print()
         print("Resident memory peaks of OpenROAD sessions (MB, sampled every 20 s)")

@@ -17,6 +17,12 @@ set eco_hold_setup_margin 20
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# Length limit on the nets that the ECO's repair makes (the repair's default is 194 um here). The net that
+# missed in the first release 1.1 run had 148 um of routed wire (36 ohm and 0.18 fF a micron) and seven buffer
+# loads, and 312 to 331 ps of slew; at 75 um its Elmore delay would be under 40 % of that, so 80 um keeps a new
+# net well inside the 320 ps limit.
+set eco_max_wire_length 80
+
 # Clock-pin slew is mended from 5 ps under the sign-off limit at TT, with the clock tree's own buffers.
 set eco_clock_pin_limit 60
 set eco_clock_pin_target 55

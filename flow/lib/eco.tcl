@@ -172,6 +172,34 @@ global_route -start_incremental
 # Data slew and capacitance
 repair_with_scan_enable_free -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
+# The nets that the repair made have no wire estimate (EST-0027), so it judged them on wire-load models and
+# could leave a long one behind a buffer placed next to its driver: in the first release 1.1 run, a new BUFx12
+# drove 148 um of routed wire to seven loads, whose slew was 331 ps at FF on the extracted block (limit 320).
+# The new and changed nets are therefore repaired again with a length limit, with every net that the first
+# round left alone held untouched, so that the limit reaches only the repair's own nets.
+set held {}
+set own 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[dict exists $connected $name] && [dict get $connected $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  } else {
+    incr own
+  }
+}
+set count [llength [$block getInsts]]
+repair_with_scan_enable_free -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin \
+  -cap_margin $eco_cap_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "eco: length limit of $eco_max_wire_length um on $own new or changed nets,\
+  [expr {[llength [$block getInsts]] - $count}] buffers added"
+
 # Clock pin slew
 # A leaf driver that gives a register clock pin more than the target at TT is first sized up along the tree's
 # buffer list, in its own threshold flavour. Where the wire rather than the driver sets the slew (an SRAM's clock
