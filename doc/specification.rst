@@ -530,6 +530,16 @@ die area                               57,366.5 um2
 The figures come from the floorplan stage's log (``outline:`` lines) on the
 netlist synthesized at RTL freeze.
 
+The outline stays fixed when the netlist changes after the freeze. Release
+1.1's netlist has 13.1 um2 less standard-cell area after the scan swap, and
+sized afresh it would have made the die 0.162 um narrower, which the first
+release 1.1 run did and the sign-off goals caught. We therefore take the
+frozen core in the floorplan and only measure how full the new netlist makes
+it: 52.97 % for release 1.1. We allow a later netlist to fill the frozen
+core to between 52.5 and 53.0 %: never over the target, and no more than
+half a point under it before the outline should be sized again at a new
+freeze.
+
 - The eight tail banks stand along the north edge in four mirrored pairs.
   Each pair faces its pin edges into one channel of about 22 um that holds
   both bank slices. We flip the macros so that their clock pins are at the
@@ -550,6 +560,14 @@ netlist synthesized at RTL freeze.
   pair, and M8 straps over the macros only. We keep M8 off the rows because
   it runs parallel to the rails, so an M8 strap there would cut the other
   net's vias to M9.
+- We add one VDD M9 strap just inside the rows east of the queue's pin
+  keep-out. The channel strap above the queue stands over the keep-out,
+  where the rows are cut, so those rails were fed from one side over 11 um,
+  and both release runs had their worst VDD drop at their west end (2.08 %
+  in ``signoff_1_0b``, 2.59 % over the 2.5 % limit in ``signoff_1_1``).
+  The strap starts 1.1 um inside the rows, and above the south band it
+  stands over the next bank's halo and the bank, clear of the channel's
+  rows, so that it puts no via stack in front of that bank's pins.
 
 Clock tree
 ~~~~~~~~~~
@@ -735,7 +753,10 @@ sum                                    8.21
 
 The macro figure rests on the abstract SRAM model and every saving is an
 estimate. Release 1.1 must draw at most 64.4 mW, which is release 1.0 less
-that sum, 11 % under release 1.0. We leave the register groups for a later
+that sum, 11 % under release 1.0. The first release 1.1 run
+(``signoff_1_1``) drew 64.16 mW (estimate): the bank macro clock pins fell
+by 1.30 mW, the tree buffers by 5.76 mW and the pads by 1.06 mW, 8.12 mW
+against the 8.06 mW estimated for those three. We leave the register groups for a later
 release. Gating the tail registers, the hit FIFOs and four wide words of the
 queue and AXI writer closer to their use would save up to 4.16 mW, but each
 such gate is an RTL change with its own enable and review.
@@ -868,4 +889,16 @@ no reroute there, and global route repairs setup first and then hold, with
 its hold repair took 100 minutes in run ``signoff_1_0b``. Release 1.0
 repaired to 10 ps at the tree, 20 ps at global route and 15 ps in the ECO
 (run record Hold at global route against the extracted block). We measure
-the error again on the first routed run of release 1.1.
+the error again on the first routed run of release 1.1. In the first
+release 1.1 run (``signoff_1_1``) one endpoint, a shift input of bank 5,
+fell to -2.0 ps at FF before the ECO, so the 5 ps guard was not enough for
+every endpoint there; the ECO repaired it, and the block met hold by 7.0 ps
+at FF. That run's error has not been measured endpoint by endpoint yet.
+
+The post-route ECO repairs slew and capacitance on the extracted wires, but
+the nets that its own buffers make have no wire estimate, so the repair
+judges them on wire-load models. In run ``signoff_1_1`` it put a buffer
+beside the driver of a 160 um net and left 148 um of wire behind it, whose
+loads saw 331 ps of slew at FF, over the 320 ps limit. We therefore repair
+the ECO's new and changed nets a second time with an 80 um length limit,
+with every other net held untouched so that the limit reaches only them.

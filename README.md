@@ -48,13 +48,20 @@ target because of the C miss below, so `make layout-checks` failed and `make sig
 
 Release 1.1 (power and area recovery) is in progress and not signed off. Its changes have landed: a clock gate for
 each bank macro, a BUFx12f clock tree, chains stitched in leaf order, hold targets from the estimate error, and an
-ECO that routes in a session of its own. The power target is 64.4 mW, from the breakdown of release 1.0
-(`runs/power_1_0.rst`). One trial of the new flow (`runs/release_1_1_trial.rst`, spanning four commits) used
-1,302 delay cells at global route against 10,965, took 23 minutes in global route against 129, and met
-setup and hold at every corner after its ECO. Its ECO route did not converge: it stopped once on a pin without an
-access point and ended with 22 router markers and 9 pins over the slew limit. Most of the ECO's buffers sat on shift
-paths that the leaf order had stretched across the die, so the chains are now ordered by leaf only within windows of
-64 flops; that order has been tried only on a trial clock tree, not through routing.
+ECO that routes in a session of its own. Its first release run, `signoff_1_1` (commit 09aa539, one `make signoff`
+from a fresh clone, `runs/signoff_1_1.rst`), met the power target with 64.16 mW (estimate; target 64.4 mW, from the
+breakdown in `runs/power_1_0.rst`), had 122,341 cells and 2,238 delay cells (release 1.0: 131,733 and 10,981),
+equal throughput, setup and hold at every corner (+38.5 ps at SS, +7.0 ps hold at FF), 317.9 ps of insertion and
+52.8 ps of skew at SS, and took 4 h 17 min. It ended in SIGNOFF FAIL on three checks:
+
+- electrical: 5 pins at 321.6 to 331.2 ps of slew at FF (limit 320), on one net that the ECO's slew repair made
+  without a wire estimate;
+- ir: 2.59 % on VDD (limit 2.5 %) at the west end of the rails east of the queue's keep-out, fed from one side;
+- goals: the floorplan sized the die from the changed netlist, 0.162 um narrower than the frozen outline.
+
+Each has a fix in the flow since (ECO length limit on its own nets, a VDD strap at those rails, the frozen core in
+the floorplan), tried on that run's databases but not yet through a whole run. Release 1.1 needs one more release
+run.
 
 - The pre-route wire C misses its 90th-percentile limit, 22.7 % against 20 %. A per-layer value cannot see a net's
   neighbours, and after three fits a search found no non-negative per-layer values under 21 %
@@ -78,8 +85,10 @@ unless `THREADS` is given (`make place THREADS=8`), and the detailed router alwa
 The detailed router held 42,083 MB in the route stage of run `signoff_1_0b` on 8 threads. In that run the
 post-route ECO routed in the same session as its timing data, and its router grew to 47,145 MB, with 120 kB in a
 16 GiB swap file added by hand. The ECO now routes in a session that holds only the database: on the same routed
-block its router peaked at 41,173 MB, with 0 markers and the same database as the release. `make signoff`, `route`
-and `eco` stop on a machine with less than 46 GiB of memory and swap together, about 10 % above the larger peak.
+block its router peaked at 41,173 MB, with 0 markers and the same database as the release. In run `signoff_1_1`
+the routers reported peaks of 40,440 MB (route) and 39,853 MB (ECO), and the run's largest resident set was
+41,410 MB, on the 47.2 GiB machine without swap. `make signoff`, `route` and `eco` stop on a machine with less than
+46 GiB of memory and swap together, about 10 % above the larger peak.
 
 ## Test
 
