@@ -23,23 +23,23 @@ Stages
 The minutes come from the stage logs' times (``scripts/release_compare.py``);
 the full before-and-after tables are in ``runs/signoff_1_1_compare.txt``.
 
-=================================  ===========  ===========  =====================================
-stage                              signoff_1_0b signoff_1_1  result of signoff_1_1
-=================================  ===========  ===========  =====================================
-synthesis                          2            1.7          110,059 cells
-floorplan and power grid           2.6          2.3          die 301.212 x 190.350 um (a miss,
-                                                             see below)
-placement                          13.3         14.0         118,051 cells, +41 ps setup on
-                                                             estimates
-clock tree and shift hold          21.2         23.3         2,061 delay cells (1.0: 4,058),
-                                                             +66 ps setup, +15 ps hold
-global route and repair            129.7        27.0         no overflow, 78 delay cells
-detailed route                     67.2         55.2         0 markers
-post-route ECO                     50.1         48.6         0 markers after one router run
-final, GDS                         4.7          5.0          122,341 cells
-hand-off views and picture         11.0         9.0
-signoff command                    72.2         70.5         SIGNOFF FAIL (electrical, ir, goals)
-=================================  ===========  ===========  =====================================
+=================================  ============  ============  =====================================
+stage                              signoff_1_0b  signoff_1_1   result of signoff_1_1
+=================================  ============  ============  =====================================
+synthesis                          2             1.7           110,059 cells
+floorplan and power grid           2.6           2.3           die 301.212 x 190.350 um (a miss,
+                                                               see below)
+placement                          13.3          14.0          118,051 cells, +41 ps setup on
+                                                               estimates
+clock tree and shift hold          21.2          23.3          2,061 delay cells (1.0: 4,058),
+                                                               +66 ps setup, +15 ps hold
+global route and repair            129.7         27.0          no overflow, 78 delay cells
+detailed route                     67.2          55.2          0 markers
+post-route ECO                     50.1          48.6          0 markers after one router run
+final, GDS                         4.7           5.0           122,341 cells
+hand-off views and picture         11.0          9.0
+signoff command                    72.2          70.5          SIGNOFF FAIL (electrical, ir, goals)
+=================================  ============  ============  =====================================
 
 The whole ``make signoff`` took 4 h 17 min against about 6.5 h in release
 1.0, under the 5 h the release asks. Global route took 27 minutes instead
@@ -81,13 +81,13 @@ commit 09aa539, and was not started again. The figures are the detailed
 router's own peaks (DRT-0267 in the stage logs) and ``time``'s largest
 resident set:
 
-=================================  ===========  ===========
-router                             signoff_1_0b signoff_1_1
-=================================  ===========  ===========
-route stage                        42,083 MB    40,440 MB
-post-route ECO                     47,145 MB    39,853 MB
-largest resident set of the run    not kept     41,410 MB
-=================================  ===========  ===========
+=================================  ============  ============
+router                             signoff_1_0b  signoff_1_1
+=================================  ============  ============
+route stage                        42,083 MB     40,440 MB
+post-route ECO                     47,145 MB     39,853 MB
+largest resident set of the run    not kept      41,410 MB
+=================================  ============  ============
 
 The ECO's router now runs in a session that holds only the database and
 peaked under the route stage's, as the release asks.
