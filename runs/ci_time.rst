@@ -152,4 +152,9 @@ a1e532e  8      14 min 53 s  adds the per-layer search test, fresh clone, empty
                              ``HOME``, idle machine
 af45c97  8      16 min 35 s  the search also covers values above its range,
                              idle machine, global placement 14 min 06 s
+09aa539  8      18 min 17 s  release 1.1 run's commit, beside that run's
+                             placement on 8 threads
+6b2aa2f  8      20 min 37 s  frozen core, VDD strap by the queue and ECO
+                             length limit; beside an ECO report session,
+                             global placement 17 min 19 s
 =======  =====  ===========  ==================================================

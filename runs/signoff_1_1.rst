@@ -249,7 +249,9 @@ what was tried is said with each.
   if the netlist would fill it outside 52.5 to 53.0 %; the utilization
   check takes the same window. ``make floorplan`` on this run's netlist gave
   die 301.374 x 190.350 um at 52.97 %, and the check caught its crowded
-  fault case.
+  fault case. With the allowance set to 0.01 points in a scratch copy, the
+  floorplan stage stopped (``FLOW FAIL: utilization 52.97 % of the frozen
+  core is outside 52.99 to 53.00 %``).
 - Power grid (commit 532fb6b): the VDD M9 strap at 48.6 to 50.2 um.
   ``make floorplan`` built it with 1,267 via cuts on the rails of the south
   band and none on the bank channel's rows, whose east end stops 0.4 um

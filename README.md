@@ -94,7 +94,7 @@ the routers reported peaks of 40,440 MB (route) and 39,853 MB (ECO), and the run
 
 CI runs `.ci/run`: the bench sign-off beside `make global-place`, the early sign-off, the floorplan and scan check
 and a four-state reset run (both also on a damaged input, which must fail), and the correlation search's test. All 8
-steps passed in 16 min 35 s on commit af45c97 (`runs/ci_time.rst`). The bench alone is
+steps passed in 20 min 37 s on commit 6b2aa2f (`runs/ci_time.rst`). The bench alone is
 `signoff run signoff/binner.toml --only lock,design,bench`, and `+test=NAME` selects one run.
 
 ## Tools
