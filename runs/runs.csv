@@ -17,7 +17,7 @@ global_route,global route (after repair),0.020,0.0,0.010,0,,,,,route_memory.rst
 route_first_pass,detailed route (iterations 0 and 1),0.006,0.0,0.009,0,16946,18543.6,127836,57.2,route_memory.rst
 signoff_first,sign-off of the first routed pass,0.033,0.0,-0.008,0,16946,18543.6,127836,57.2,signoff_first.rst
 route_thin_stacks,detailed route (clean checkout; two-cut supply stacks; global-route estimates),-0.008,-0.008,-0.001,0,9,18542.6,127828,57.1,power_grid_stacks.rst
-eco_first,post-route ECO (extracted; slew, clock-pin slew and hold),0.025,0.0,0.007,0,13,18585.3,128241,57.2,eco_first.rst
+eco_first,"post-route ECO (extracted; slew, clock-pin slew and hold)",0.025,0.0,0.007,0,13,18585.3,128241,57.2,eco_first.rst
 signoff_second,sign-off of make signoff from a clean checkout,0.025,0.0,0.003,0,13,18585.3,128241,57.2,signoff_second.rst
 ci_before,placement (CI rehearsal before the change),0.041,0.0,-0.022,0,,17047.4,118638,54.4,ci_time.rst
 ci_global_place,global placement (CI rehearsal; chains stitched),-0.077,-2.694,-0.023,,,17027.3,118520,54.4,ci_time.rst
@@ -35,3 +35,4 @@ hold_error_1_0b,hold error of the global-route estimates against extracted wires
 cts_trial_bufx12f,clock tree trials on the placement of signoff_1_0b (BUFx24/BUFx16f/BUFx12f tree buffers; BUFx12f balanced to 324.9 ps at SS on estimates against 338.8 ps),,,,,,,,,release_1_1_trial.rst
 release_1_1_trial,trial of the release 1.1 flow over commits afece14 to 8b2885a (ECO route by hand: 22 router markers and 9 slew misses; setup +41.1 ps at SS and hold +5.1 ps at FF after the ECO),0.0411,0.0,0.0051,0,22,17648.9,121444,55.6,release_1_1_trial.rst
 signoff_1_1,signoff command of release 1.1 run from commit 09aa539 (SIGNOFF FAIL: electrical 5 pins at FF up to 331.2 ps; ir 2.59 % on VDD; goals die area 57336 um2; power 64.16 mW),0.0385,0.0,0.0070,0,0,17735.7,122341,55.7,signoff_1_1.rst
+signoff_1_1b,release 1.1 run: make signoff from a fresh clone of dedfc84 (SIGNOFF FAIL: slack hold -2.2 ps at FF after the ECO sized two flops; electrical 2 pins up to 352.4 ps on a net the ECO left; power 64.19 mW; 4 h 28.6 min),0.0393,0.0,-0.0022,0,0,17739.5,122337,55.7,signoff_1_1b.rst

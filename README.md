@@ -48,29 +48,30 @@ target because of the C miss below, so `make layout-checks` failed and `make sig
 
 Release 1.1 (power and area recovery) is in progress and not signed off. Its changes have landed: a clock gate for
 each bank macro, a BUFx12f clock tree, chains stitched in leaf order, hold targets from the estimate error, and an
-ECO that routes in a session of its own. Its first release run, `signoff_1_1` (commit 09aa539, one `make signoff`
-from a fresh clone, `runs/signoff_1_1.rst`), met the power target with 64.16 mW (estimate; target 64.4 mW, from the
-breakdown in `runs/power_1_0.rst`), had 122,341 cells and 2,238 delay cells (release 1.0: 131,733 and 10,981),
-equal throughput, setup and hold at every corner (+38.5 ps at SS, +7.0 ps hold at FF), 317.9 ps of insertion and
-52.8 ps of skew at SS, and took 4 h 17 min. It ended in SIGNOFF FAIL on three checks:
+ECO that routes in a session of its own. Its second release run, `signoff_1_1b` (commit dedfc84, one `make signoff`
+from a fresh clone, `runs/signoff_1_1b.rst`), drew 64.19 mW (estimate; target 64.4 mW, from the breakdown in
+`runs/power_1_0.rst`), had 122,337 cells and 2,410 delay cells (release 1.0: 131,733 and 10,981), equal throughput,
+setup at every corner (+39.3 ps at SS), 316.2 ps of insertion and 59.7 ps of skew at SS, an IR drop of 1.31 % on VDD
+and 1.44 % on VSS, the frozen outline, and took 4 h 28.6 min. It ended in SIGNOFF FAIL on two checks:
 
-- electrical: 5 pins at 321.6 to 331.2 ps of slew at FF (limit 320), on one net that the ECO's slew repair made
-  without a wire estimate;
-- ir: 2.59 % on VDD (limit 2.5 %) at the west end of the rails east of the queue's keep-out, fed from one side;
-- goals: the floorplan sized the die from the changed netlist, 0.162 um narrower than the frozen outline.
+- slack: hold -2.2 ps at FF on one scan input, after the ECO's slew repair sized that flop up and its leaf clock net
+  was rerouted. The ECO now may not size a register or a clock gate; tried on that run's routed database (see the
+  run record), not yet through a whole run.
+- electrical: two pins at up to 352.4 ps of slew (limit 320) on a bank write-data net that came out of the route
+  stage and that the ECO's slew repair left; its cause is not yet found and it is not fixed.
 
-Each has a fix in the flow since (ECO length limit on its own nets, a VDD strap at those rails, the frozen core in
-the floorplan), tried on that run's databases but not yet through a whole run. Release 1.1 needs one more release
-run.
+Release 1.1 needs these two fixed and one more release run.
 
 - The pre-route wire C misses its 90th-percentile limit, 22.7 % against 20 %. A per-layer value cannot see a net's
   neighbours, and after three fits a search found no non-negative per-layer values under 21 %
   (`runs/correlation.rst`). The miss stands in `signoff/pending`.
 - Global route took 129 minutes in run `signoff_1_0b`, nearly all in hold repair (`runs/hold_global_route.rst`). In
-  the release 1.1 trial it took 23 minutes with hold repaired to 15 ps under a 40 ps setup margin.
+  the release 1.1 trial it took 23 minutes with hold repaired to 15 ps under a 40 ps setup margin, and 29.5 minutes
+  in run `signoff_1_1b`.
 - The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.8 ps at FF
   (release 1.1 trial), which uses up the guard of the 15 ps target; the ECO repairs what falls under 5 ps.
-- The ECO's repair has no wire estimate for its new nets (EST-0027), but left no slew or load miss.
+- The ECO's repair has no wire estimate for its new nets (EST-0027). Its own nets had no slew or load miss in
+  run `signoff_1_1b`, but it left the two slew misses above on a net that it did not change.
 
 ## Build
 
@@ -87,7 +88,8 @@ post-route ECO routed in the same session as its timing data, and its router gre
 16 GiB swap file added by hand. The ECO now routes in a session that holds only the database: on the same routed
 block its router peaked at 41,173 MB, with 0 markers and the same database as the release. In run `signoff_1_1`
 the routers reported peaks of 40,440 MB (route) and 39,853 MB (ECO), and the run's largest resident set was
-41,410 MB, on the 47.2 GiB machine without swap. `make signoff`, `route` and `eco` stop on a machine with less than
+41,410 MB, on the 47.2 GiB machine without swap. In run `signoff_1_1b` they reported 40,994 MB and 40,346 MB, and the memory
+sampler's largest resident sets were 40,748 MB and 40,181 MB. `make signoff`, `route` and `eco` stop on a machine with less than
 46 GiB of memory and swap together, about 10 % above the larger peak.
 
 ## Test
