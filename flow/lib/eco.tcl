@@ -169,27 +169,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Registers keep their size
-# A register that a repair sizes up gets a new clock-pin load and its leaf clock net is routed again, which moves
-# the clock arrival of the whole leaf after the hold repair has judged it. In run signoff_1_1b the slew repair
-# sized two scan flops from SDFHx1 to SDFHx2 to drive their output nets; their two leaf nets were rerouted, and
-# one of the two, u_flush.gen_pair[1].beat_q[169], then missed hold by 2.2 ps at FF on its scan input, where the
-# hold repair had found it above its 5 ps margin. The repairs therefore buffer a register's output net instead
-# of sizing the register: every flop, latch and clock-gate master is barred while they run. A dont-touch on the
-# registers themselves would also stop a buffer before their inputs (ODB-1211). The bar is lifted for the hold
-# repair, which puts delay cells before inputs and sizes no register, and set again for the setup repair.
-set register_masters [get_lib_cells {*/DFF* */SDF* */ASYNC_DFF* */DHL* */DLL* */ICG*}]
-proc hold_register_sizes {hold} {
-  if {$hold} {
-    set_dont_use $::register_masters
-  } else {
-    unset_dont_use $::register_masters
-    apply_dont_use $::dont_use_stage
-  }
-}
-hold_register_sizes 1
-puts "eco: [llength $register_masters] register and clock-gate masters barred from sizing"
-
 # Data slew and capacitance
 repair_with_scan_enable_free -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
@@ -313,8 +292,6 @@ if {[llength $left] > 0} {
   puts "eco: clock drivers left as they are: [join $left {, }]"
 }
 
-hold_register_sizes 0
-
 # Hold
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
@@ -344,9 +321,7 @@ puts "eco: $leftovers hold endpoints given a delay cell"
 
 # Setup
 if {[sta::worst_slack_cmd max] < min($setup_before, 0)} {
-  hold_register_sizes 1
   repair_timing -setup
-  hold_register_sizes 0
 }
 
 # Placement of new and changed cells
