@@ -163,7 +163,7 @@ the run that gave them.
      - serious
      - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
      - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
-     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own sizing of the endpoint's flop and the reroute of its leaf clock net, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); open until a signed-off run
+     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); open until a signed-off run
    * - R11-4
      - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
      - minor

@@ -35,4 +35,5 @@ hold_error_1_0b,hold error of the global-route estimates against extracted wires
 cts_trial_bufx12f,clock tree trials on the placement of signoff_1_0b (BUFx24/BUFx16f/BUFx12f tree buffers; BUFx12f balanced to 324.9 ps at SS on estimates against 338.8 ps),,,,,,,,,release_1_1_trial.rst
 release_1_1_trial,trial of the release 1.1 flow over commits afece14 to 8b2885a (ECO route by hand: 22 router markers and 9 slew misses; setup +41.1 ps at SS and hold +5.1 ps at FF after the ECO),0.0411,0.0,0.0051,0,22,17648.9,121444,55.6,release_1_1_trial.rst
 signoff_1_1,signoff command of release 1.1 run from commit 09aa539 (SIGNOFF FAIL: electrical 5 pins at FF up to 331.2 ps; ir 2.59 % on VDD; goals die area 57336 um2; power 64.16 mW),0.0385,0.0,0.0070,0,0,17735.7,122341,55.7,signoff_1_1.rst
-signoff_1_1b,release 1.1 run: make signoff from a fresh clone of dedfc84 (SIGNOFF FAIL: slack hold -2.2 ps at FF after the ECO sized two flops; electrical 2 pins up to 352.4 ps on a net the ECO left; power 64.19 mW; 4 h 28.6 min),0.0393,0.0,-0.0022,0,0,17739.5,122337,55.7,signoff_1_1b.rst
+signoff_1_1b,release 1.1 run: make signoff from a fresh clone of dedfc84 (SIGNOFF FAIL: slack hold -2.2 ps at FF after the ECO buffered the launching flop's output net; electrical 2 pins up to 352.4 ps on a net the ECO left; power 64.19 mW; 4 h 28.6 min),0.0393,0.0,-0.0022,0,0,17739.5,122337,55.7,signoff_1_1b.rst
+eco_trial_1_1b,"post-route ECO of signoff_1_1b rerun with register sizing barred (0 markers; hold -2.7 ps at FF on the same endpoint, 2 slew misses; change reverted)",0.0393,0.0,-0.0027,0,0,,,,signoff_1_1b.rst

@@ -14,10 +14,10 @@ pins over the slew limit), and ``make layout-checks`` failed only on the
 correlation row that stands in ``signoff/pending``. The three misses of
 ``signoff_1_1`` are gone: the worst IR drop fell from 2.59 % to 1.44 % (VSS;
 VDD 1.31 %), the die is the frozen outline and no ECO net misses its slew.
-The two new misses, their causes and the fix of the first, tried on this
-run's routed database, are below. The figures of ``runs/signoff.csv`` stay
-those of release 1.0's run ``signoff_1_0b``, because this run is not signed
-off, and the release bars (``--release``) were not run on it.
+The two new misses, their causes and a trial on this run's routed database
+are below. The figures of ``runs/signoff.csv`` stay those of release 1.0's
+run ``signoff_1_0b``, because this run is not signed off, and the release
+bars (``--release``) were not run on it.
 
 Stages
 ------
@@ -116,20 +116,33 @@ The misses:
 
 1. slack: hold -2.2 ps at FF in both modes on one endpoint,
    ``u_flush.gen_pair[1].beat_q[169]`` (scan input, from
-   ``u_alloc.low_beat_q[123]``); TT +4.5 ps and SS +13.6 ps. The ECO's slew
-   repair had sized this flop and ``gen_bank[1].u_bank.head_entry[17]``
-   from SDFHx1 to SDFHx2 to drive their output nets (a comparison of
-   ``5_route.odb`` and ``5_3_eco.odb`` found these two resized and no other
-   cell but fillers). A sized cell's nets are rerouted, so the two leaf
-   clock nets ``clknet_4_4__leaf_u_flush.gen_pair[1].pair_gclk`` and
-   ``clknet_3_3__leaf_gen_bank[1].u_bank.gclk_clone1`` lost their wires and
-   were routed again after the hold repair had found every endpoint above
-   its 5 ps margin. On the rerouted block the endpoint's capture clock
-   arrives at 208.9 ps at FF against 173.4 ps for the launch. The path was
-   not measured before the ECO endpoint by endpoint, so how much of the
-   7.2 ps fall came from the leaf's new wire and how much from the trunk's
-   reroute is not known. Fix (below): the ECO's repairs may no longer size a
-   register or a clock gate.
+   ``u_alloc.low_beat_q[123]``); TT +4.5 ps and SS +13.6 ps. The same path
+   timed on the route stage's database (``5_route.odb``, extracted afresh)
+   and on the ECO's (``5_3_eco.odb`` with its SPEF), at FF in one session
+   each::
+
+       step                                   before ECO   after ECO
+       launch clock at the flop (ps)          172.9        173.4
+       launch flop CLK to QN (ps)             66.9         34.7
+       wire QN to SI (ps)                     1.8          0.2
+       capture clock at the flop (ps)         208.0        208.9
+       library hold time (ps)                 3.7          6.8
+       slack (ps)                             +35.1        -2.2
+
+   The clocks moved by under 1 ps; the data path lost 33.8 ps. The
+   launching flop's output net ``_017047_`` had a long wire to many loads
+   before the ECO. The ECO's repair put a BUFx2 (``wire27387``) on it for
+   the other loads and left the scan input alone on the flop's output, so
+   the flop now drives a 0.2 ps stub, and the sharper input slew raised the
+   library hold time. The hold repair ran after that repair in the same
+   session and found no endpoint under its 5 ps margin: the nets that the
+   repair makes have no wire estimate (EST-0027) and are judged on
+   wire-load models. The ECO also sized this flop and
+   ``gen_bank[1].u_bank.head_entry[17]`` from SDFHx1 to SDFHx2, so their
+   leaf clock nets were rerouted; the trial below shows that this was not
+   the cause. Not fixed: the next step is a hold repair that sees the new
+   nets with a wire estimate, or a second hold repair on the extracted
+   wires of the rerouted block.
 2. electrical: two pins over the 320 ps slew limit at every corner and in
    both modes, ``place21817/A`` (352.4 ps at FF, 350.1 ps at SS, 346.7 ps at
    TT) and ``place21824/A`` (352.3 ps at FF), two fanout buffers on the
@@ -239,3 +252,35 @@ What the release asks, in this run
   up to 352.4 ps), and so the release bars, ``runs/signoff.csv`` from this
   run and the release itself. ``make layout-checks`` failed only on the
   correlation row in ``signoff/pending``.
+
+Trial after the run
+-------------------
+
+The first reading of miss 1 took the ECO's sizing of the two flops, and
+the reroute of their leaf clock nets, as its cause. A change that barred
+every flop, latch and clock-gate master while the ECO's slew, length and
+setup repairs ran was committed (d93b1af) and tried: the ECO's three
+sessions, as ``flow/late.mk`` runs them, on a copy of this run's build
+with ``5_route.odb`` as input, at 8 threads. A dont-touch on the registers
+was tried before it and stopped the slew repair at once (ODB-1211, no
+buffer may go before a dont-touch load pin). With the masters barred the
+repair sized nothing, put in 19 buffers on 13 nets, the length limit added
+6 on 7 of 31 new or changed nets, 37 nets and the 4 trunk nets were
+rerouted to 0 markers (253, 2 and 0 violations) with a peak of 40,348 MB,
+and the ECO's report on the extracted wires gave::
+
+    after
+      ss  worst setup slack     39.3 ps, worst hold slack     15.7 ps
+      ff  worst setup slack    275.9 ps, worst hold slack     -2.7 ps
+      tt  worst setup slack    206.9 ps, worst hold slack      4.6 ps
+      max slew violations 2, max capacitance violations 0
+
+The same endpoint missed, by 2.7 ps, with the same clock arrivals (173.2
+and 208.9 ps) and the flop left at SDFHx1. The change did not remove the
+miss and was reverted; the path comparison in miss 1 above was made after
+it and found the cause. The two slew pins of miss 2 were left by the trial
+as well.
+
+``make images``, ``make macro-paths`` and ``make hold-error`` were not run
+on this run, and ``signoff run signoff/binner.toml --release`` was not run,
+because the run is not signed off.

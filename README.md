@@ -54,9 +54,10 @@ from a fresh clone, `runs/signoff_1_1b.rst`), drew 64.19 mW (estimate; target 64
 setup at every corner (+39.3 ps at SS), 316.2 ps of insertion and 59.7 ps of skew at SS, an IR drop of 1.31 % on VDD
 and 1.44 % on VSS, the frozen outline, and took 4 h 28.6 min. It ended in SIGNOFF FAIL on two checks:
 
-- slack: hold -2.2 ps at FF on one scan input, after the ECO's slew repair sized that flop up and its leaf clock net
-  was rerouted. The ECO now may not size a register or a clock gate; tried on that run's routed database (see the
-  run record), not yet through a whole run.
+- slack: hold -2.2 ps at FF on one scan input. The ECO's repair buffered the launching flop's output net and left the
+  scan input alone on a 0.2 ps stub, so the flop's delay fell by 32 ps; the hold repair after it judged the new net
+  on wire-load models (EST-0027). Not fixed; a first fix, which kept the ECO from sizing registers, was tried on
+  that run's routed database, did not remove the miss and was reverted.
 - electrical: two pins at up to 352.4 ps of slew (limit 320) on a bank write-data net that came out of the route
   stage and that the ECO's slew repair left; its cause is not yet found and it is not fixed.
 
