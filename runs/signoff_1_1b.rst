@@ -46,8 +46,8 @@ whole run                          about 390     257           268.6
 
 The whole ``make signoff`` took 4 h 28.6 min, under the 5 h the release
 asks. The sign-off command took 8 minutes longer than in ``signoff_1_1``;
-for its last hour it shared the machine with the ECO trial below (one
-OpenROAD session on 8 threads). ``make images`` is not part of
+for its first 15 minutes it shared the machine with the repair session of
+the ECO trial below (one OpenROAD session on 8 threads). ``make images`` is not part of
 ``make signoff``; whether it was run on this run is said below.
 
 The ECO
