@@ -157,4 +157,8 @@ af45c97  8      16 min 35 s  the search also covers values above its range,
 6b2aa2f  8      20 min 37 s  frozen core, VDD strap by the queue and ECO
                              length limit; beside an ECO report session,
                              global placement 17 min 19 s
+d9e9832  8      18 min 39 s  records run ``signoff_1_1b`` (run as 6c3afa1, the
+                             same tree before its message was reworded);
+                             beside that run's ECO trial (report session)
+                             and a timing probe, global placement 15 min 52 s
 =======  =====  ===========  ==================================================

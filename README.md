@@ -97,7 +97,7 @@ sampler's largest resident sets were 40,748 MB and 40,181 MB. `make signoff`, `r
 
 CI runs `.ci/run`: the bench sign-off beside `make global-place`, the early sign-off, the floorplan and scan check
 and a four-state reset run (both also on a damaged input, which must fail), and the correlation search's test. All 8
-steps passed in 20 min 37 s on commit 6b2aa2f (`runs/ci_time.rst`). The bench alone is
+steps passed in 18 min 39 s on commit d9e9832 (`runs/ci_time.rst`). The bench alone is
 `signoff run signoff/binner.toml --only lock,design,bench`, and `+test=NAME` selects one run.
 
 ## Tools
