@@ -169,14 +169,69 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Wire estimates of the repair's own nets
+# A repair that moves loads off a net keeps the net's extracted parasitics, wire to the moved loads included,
+# and a net it makes has none, so that the delay calculator falls back on wire-load models (EST-0027). In run
+# signoff_1_1b the slew repair buffered the output net of u_alloc.low_beat_q[123] and left its scan-input load
+# on a 0.2 ps stub; the hold repair still timed the flop driving the old wire (CLK to QN 66.9 ps at FF, 34.7 ps
+# on the rerouted block), passed the endpoint, and it missed hold by 2.2 ps at sign-off. Every net whose pins
+# changed therefore gets a placement estimate of its wire, with the block's fitted layer values, after each
+# repair and before the hold repair; the nets that the repairs left alone keep their extracted parasitics.
+proc estimate_own_nets {tag} {
+  global block connected
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL"} {
+        fail "net $name of the repair is missing from the timing graph"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr count
+    }
+  }
+  puts "eco: $count new or changed nets given a placement wire estimate $tag"
+  return $count
+}
+
 # Data slew and capacitance
 repair_with_scan_enable_free -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+estimate_own_nets "after the slew repair"
 
 # The nets that the repair made have no wire estimate (EST-0027), so it judged them on wire-load models and
 # could leave a long one behind a buffer placed next to its driver: in the first release 1.1 run, a new BUFx12
 # drove 148 um of routed wire to seven loads, whose slew was 331 ps at FF on the extracted block (limit 320).
 # The new and changed nets are therefore repaired again with a length limit, with every net that the first
 # round left alone held untouched, so that the limit reaches only the repair's own nets.
+#
+# A net that the first round left alone can also stay over the limit: its Steiner estimate, on which the repair
+# sizes its buffering, can lie well under its routed wire. In run signoff_1_1b the net
+# gen_bank[0].u_bank.macro_wdata[124], driven by an INVx13 at x = 178 um with loads out to x = 47 um, gave two
+# buffer inputs 352 ps at every corner, before the ECO and after it. Nets with a pin still over the sign-off
+# limit on the extracted block join the length-limit round, which splits their long wire.
+proc slew_violator_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report \n] {
+    if {[string match {*(VIOLATED)*} $line]} {
+      regexp {^\s*(\S+)} $line -> name
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        fail "slew violation on a pin that was not found: $line"
+      }
+      dict set nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+set over [slew_violator_nets]
+puts "eco: [llength $over] nets still over the slew limit join the length-limit round: [join $over {, }]"
 set held {}
 set own 0
 foreach net [$block getNets] {
@@ -184,7 +239,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch]} {
     continue
   }
-  if {[dict exists $connected $name] && [dict get $connected $name] eq [net_pins $net]} {
+  if {[dict exists $connected $name] && [dict get $connected $name] eq [net_pins $net]
+      && [lsearch -exact $over $name] < 0} {
     $net setDoNotTouch 1
     lappend held $net
   } else {
@@ -197,8 +253,9 @@ repair_with_scan_enable_free -max_wire_length $eco_max_wire_length -slew_margin 
 foreach net $held {
   $net setDoNotTouch 0
 }
-puts "eco: length limit of $eco_max_wire_length um on $own new or changed nets,\
+puts "eco: length limit of $eco_max_wire_length um on $own new, changed or slow nets,\
   [expr {[llength [$block getInsts]] - $count}] buffers added"
+estimate_own_nets "after the length limit"
 
 # Clock pin slew
 # A leaf driver that gives a register clock pin more than the target at TT is first sized up along the tree's
@@ -293,6 +350,7 @@ if {[llength $left] > 0} {
 }
 
 # Hold
+estimate_own_nets "before the hold repair"
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
 
 # Hold leftovers
