@@ -151,25 +151,25 @@ the run that gave them.
      - serious
      - The macro gate takes the slice's ungated clock from the tap's gate driver, ahead of the slice's leaf buffers, and the macro clock pin is a sink of its own with a stated arrival.
      - each bank's macro-to-flop clock offset at SS and FF on the routed layout from the clock script, and the delay cells by cause before and after (release 1.1 sign-off run)
-     - in run ``signoff_1_1`` (commit 09aa539, not signed off for other causes) every bank macro was clocked 15.8 to 34.4 ps before its unit's registers at SS and 14.8 to 27.3 ps at FF, against -16.3 to +5.0 ps at SS in release 1.0, and no delay cell stood on a bank or queue macro input (12 and 73 in ``signoff_1_0b``); in run ``signoff_1_1b`` (commit dedfc84, not signed off for other causes) 15.6 to 32.2 ps at SS and 15.0 to 25.7 ps at FF, and again no delay cell on a macro input; open until a signed-off run
+     - in run ``signoff_1_1`` (commit 09aa539, not signed off for other causes) every bank macro was clocked 15.8 to 34.4 ps before its unit's registers at SS and 14.8 to 27.3 ps at FF, against -16.3 to +5.0 ps at SS in release 1.0, and no delay cell stood on a bank or queue macro input (12 and 73 in ``signoff_1_0b``); in run ``signoff_1_1b`` (commit dedfc84, not signed off for other causes) 15.6 to 32.2 ps at SS and 15.0 to 25.7 ps at FF, and again no delay cell on a macro input; closed by release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS): bank macros 15.6 to 32.2 ps before their units' registers at SS and 15.0 to 25.7 ps at FF, the queue macro 30.2 and 26.1 ps, and no delay cell on a bank or queue macro input (``runs/signoff_1_1c.rst``)
    * - R11-2
      - An early macro clock counted at SS is only about half as early at FF, where macro hold binds: 52.8 ps at SS gives about 26 to 35 ps at FF, and 50 ps at FF would need 75 to 100 ps at SS, past the 80 ps skew limit.
      - serious
      - The offset is stated at FF, capped so that skew at SS stays within 80 ps, and credited with no more than it gives at FF. Its cost to the setup of the writes into the macro is counted.
      - the offset at FF, skew at every corner and mode, and the worst setup path into a bank macro at SS (release 1.1 sign-off run)
-     - in run ``signoff_1_1``: offsets 14.8 to 27.3 ps at FF, skew 52.8 ps at SS, 47.8 ps at TT and 47.0 ps at FF in both modes, setup +38.5 ps at SS over the whole block; the worst setup into a bank macro was not reported on that run (``make macro-paths`` not run); in run ``signoff_1_1b``: offsets 15.0 to 25.7 ps at FF, skew 59.7 ps at SS, 48.7 ps at TT and 46.0 ps at FF, setup +39.3 ps at SS, and ``make macro-paths`` again not run; open until a signed-off run
+     - in run ``signoff_1_1``: offsets 14.8 to 27.3 ps at FF, skew 52.8 ps at SS, 47.8 ps at TT and 47.0 ps at FF in both modes, setup +38.5 ps at SS over the whole block; the worst setup into a bank macro was not reported on that run (``make macro-paths`` not run); in run ``signoff_1_1b``: offsets 15.0 to 25.7 ps at FF, skew 59.7 ps at SS, 48.7 ps at TT and 46.0 ps at FF, setup +39.3 ps at SS, and ``make macro-paths`` again not run; closed by release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS): offsets 15.0 to 25.7 ps at FF (15.6 to 32.2 ps at SS), skew 59.8 ps at SS, 48.8 ps at TT and 46.0 ps at FF in both modes, setup +39.8 ps at SS over the whole block, and the worst setup into a bank macro at SS +57.2 ps (bank 1, ``make macro-paths`` after the run), with hold into the macros +12.8 ps or more at FF (``runs/signoff_1_1c.rst``)
    * - R11-3
      - A global-route hold target at the 1st percentile of the estimate's error leaves about one in a hundred repaired endpoints more than 6.4 ps short after extraction, up to about 14 of the 1,368 macro inputs, and that error was measured on the release 1.0 tree.
      - serious
      - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
      - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
-     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); open until a signed-off run
+     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); in release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS) hold was met at every corner in both modes (+7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS), no endpoint was under zero on extracted wires before the ECO (worst +5.4 ps at FF), and the ECO, which now judges its own nets on placement estimates, repaired the one endpoint that its slew repair had left under 5 ps; the error measured on that run (``make hold-error``) has its worst tail among hold-repaired endpoints at FF at -10.8 ps in mode func and -12.7 ps in scan shift (queue inputs from ``prim_data``), so the rule gives 18 ps where 15 ps is in use; fix and measurement landed and the release met hold, but the target stays 15 ps in release 1.1 and the 2.3 ps shortfall of its guard is an open item in the README (``runs/signoff_1_1c.rst``)
    * - R11-4
      - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
      - minor
      - The power of release 1.0 is broken down by group first, each measure's saving is estimated from that breakdown, and the release target is set from their sum, at least 5 % (at most 68.9 mW).
      - the run record of the power breakdown of release 1.0, and the power check (release 1.1 sign-off run)
-     - breakdown made on run ``signoff_1_0b``, measures estimated at 8.21 mW, target 64.4 mW (specification, section Power); run ``signoff_1_1`` drew 64.16 mW (the power check passed; the run is not signed off for other causes); run ``signoff_1_1b`` drew 64.19 mW (passed; not signed off for other causes); open until a signed-off run
+     - breakdown made on run ``signoff_1_0b``, measures estimated at 8.21 mW, target 64.4 mW (specification, section Power); run ``signoff_1_1`` drew 64.16 mW (the power check passed; the run is not signed off for other causes); run ``signoff_1_1b`` drew 64.19 mW (passed; not signed off for other causes); closed by release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS), which drew 64.19 mW (estimate on the SRAM model) against the 64.4 mW target (``runs/signoff_1_1c.rst``)
    * - R11-5
      - Gating a register group closer to its use adds gates and enables to the RTL beyond the bank macro gates, which would then escape review.
      - minor

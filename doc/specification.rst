@@ -568,7 +568,8 @@ freeze.
   The strap starts 1.1 um inside the rows, and above the south band it
   stands over the next bank's halo and the bank, clear of the channel's
   rows, so that it puts no via stack in front of that bank's pins. With it
-  the worst VDD drop of run ``signoff_1_1b`` was 1.31 % (VSS 1.44 %).
+  the worst VDD drop of run ``signoff_1_1b`` was 1.31 % (VSS 1.44 %), and
+  the same in release 1.1's run ``signoff_1_1c``.
 
 Clock tree
 ~~~~~~~~~~
@@ -758,7 +759,8 @@ that sum, 11 % under release 1.0. The first release 1.1 run
 (``signoff_1_1``) drew 64.16 mW (estimate): the bank macro clock pins fell
 by 1.30 mW, the tree buffers by 5.76 mW and the pads by 1.06 mW, 8.12 mW
 against the 8.06 mW estimated for those three. The second run
-(``signoff_1_1b``) drew 64.19 mW (estimate). We leave the register groups for a later
+(``signoff_1_1b``) drew 64.19 mW (estimate), and so did the release run of
+release 1.1 (``signoff_1_1c``, signed off). We leave the register groups for a later
 release. Gating the tail registers, the hit FIFOs and four wide words of the
 queue and AXI writer closer to their use would save up to 4.16 mW, but each
 such gate is an RTL change with its own enable and review.

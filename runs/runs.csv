@@ -37,3 +37,5 @@ release_1_1_trial,trial of the release 1.1 flow over commits afece14 to 8b2885a 
 signoff_1_1,signoff command of release 1.1 run from commit 09aa539 (SIGNOFF FAIL: electrical 5 pins at FF up to 331.2 ps; ir 2.59 % on VDD; goals die area 57336 um2; power 64.16 mW),0.0385,0.0,0.0070,0,0,17735.7,122341,55.7,signoff_1_1.rst
 signoff_1_1b,release 1.1 run: make signoff from a fresh clone of dedfc84 (SIGNOFF FAIL: slack hold -2.2 ps at FF after the ECO buffered the launching flop's output net; electrical 2 pins up to 352.4 ps on a net the ECO left; power 64.19 mW; 4 h 28.6 min),0.0393,0.0,-0.0022,0,0,17739.5,122337,55.7,signoff_1_1b.rst
 eco_trial_1_1b,"post-route ECO of signoff_1_1b rerun with register sizing barred (0 markers; hold -2.7 ps at FF on the same endpoint, 2 slew misses; change reverted)",0.0393,0.0,-0.0027,0,0,,,,signoff_1_1b.rst
+eco_trial_1_1c,"post-route ECO of signoff_1_1b rerun with commit 0bcc547's eco.tcl (placement estimates for the repair's nets, slow nets split by length): 0 markers, hold +7.1 ps at FF, 0 slew misses",0.0398,0.0,0.0071,0,0,,,,signoff_1_1c.rst
+signoff_1_1c,"release 1.1 run: make signoff from a fresh clone of 0bcc547 (SIGNOFF PASS, release bars passed; power 64.19 mW; 2,411 delay cells; 4 h 22.4 min; layout-checks fail only on the pending correlation row)",0.0398,0.0,0.0071,0,0,17739.9,122340,55.7,signoff_1_1c.rst

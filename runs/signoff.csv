@@ -12,16 +12,16 @@ binner,bench_sliver_appends_per_kcycle,1933
 binner,bench_sprite5x3_appends_per_kcycle,3550
 binner,bench_sprite64_appends_per_kcycle,3284
 binner,bench_w_beats_per_kcycle,805
-binner,cell_area_um2,19035.2
+binner,cell_area_um2,17739.9
 binner,core_area_um2,55261
 binner,die_area_um2,57366.5
 binner,excepted_endpoints,1084
 binner,exceptions,18
-binner,hold_slack_ns,0.012538
+binner,hold_slack_ns,0.007147
 binner,max_delays_ns,13.528
 binner,period_ns,1.176
-binner,power_mw,72.6234
-binner,setup_slack_ns,0.049377
-binner,synth_cells,110194
-binner,timed_endpoints,68365
-binner,wire_length_um,850415
+binner,power_mw,64.1854
+binner,setup_slack_ns,0.03979
+binner,synth_cells,110059
+binner,timed_endpoints,68381
+binner,wire_length_um,840323

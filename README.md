@@ -1,78 +1,69 @@
 # Tile binner
 
 The tile binner sorts the triangles of one geometry pipe of our mobile GPU into per-tile lists and writes them to
-the L2 over AXI4. It is a hard block in ASAP7 with an 850 MHz core clock, about 132,000 cells and nine SRAM macros.
+the L2 over AXI4. It is a hard block in ASAP7 with an 850 MHz core clock, about 122,000 cells and nine SRAM macros.
 `doc/` holds its specification, interface, integration notes and design review, and `runs/` the run records.
 
-![Routed binner of run signoff_1_0b](doc/images/layout.png)
+![Routed binner of run signoff_1_1c](doc/images/layout_1_1c.png)
 
 ## Targets
 
-The figures are from the release run `signoff_1_0b` of commit 8e27d5a (`runs/signoff_1_0b.rst`).
+Release 1.1 is commit 0bcc547. The figures are from its release run `signoff_1_1c`, one `make signoff THREADS=8`
+in a fresh clone of that commit (`runs/signoff_1_1c.rst`), which gave SIGNOFF PASS for `binner` (28 checks) and
+passed the release bars (29).
 
 | target | required | measured |
 | --- | --- | --- |
-| setup, extracted | 1.176 ns, 35 ps uncertainty | +49.4 ps at SS, +205.3 ps at TT, +271.9 ps at FF (func) |
-| hold, extracted | no violation | +12.5 ps at FF, +22.4 ps at TT, +26.0 ps at SS, the same in scan shift |
-| clock insertion, every mode | at most 350 ps | 339.8 ps at SS, 279.9 ps at TT, 249.7 ps at FF |
-| clock skew, every mode | at most 80 ps | 52.8 ps at SS, 46.6 ps at TT, 44.4 ps at FF |
-| clock-pin slew at TT | at most 60 ps | 57.0 ps |
+| setup, extracted | 1.176 ns, 35 ps uncertainty | +39.8 ps at SS, +208.6 ps at TT, +277.4 ps at FF (func) |
+| hold, extracted | no violation | +7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS, the same in scan shift |
+| clock insertion, every mode | at most 350 ps | 316.1 ps at SS, 254.2 ps at TT, 222.4 ps at FF |
+| clock skew, every mode | at most 80 ps | 59.8 ps at SS, 48.8 ps at TT, 46.0 ps at FF |
+| clock-pin slew at TT | at most 60 ps | 53.45 ps |
 | appends per 1,000 cycles, workload | at least 3,000 | 3,000 |
 | primitives per 1,000 cycles, workload | at least 1,000 | 1,000 |
 | W beats per 1,000 cycles, workload | at least 750 | 805 |
 | acceptance to first bin-word write | at most 15 cycles | 11, and 15 to the AXI valids over the 4-cycle flush path (bench run `test=frames`) |
 | coverage, lines and branches | at least 90 % | 100 % and 100 % |
-| mutants caught | at least 85 % | 30 of 30, control 20 of 20 |
-| standard cells | about 110,000 synthesized, 132,000 routed (specification, section Size) | 110,194 synthesized, 131,733 after the post-route ECO (16,234 scan flops) |
-| outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.99 % at the floorplan (58.0 % after the ECO) |
-| static IR drop | at most 2.5 % per rail | 2.08 % on VDD, 1.52 % on VSS, fed over the M9 pins |
-| SLVT cells | at most 32 % of instances | 4.7 % |
+| mutants caught | at least 85 % | 30 of 30, control 19 of 20 |
+| standard cells | about 110,000 synthesized; release 1.1 fewer than 131,733 routed, of them fewer than 10,981 delay cells | 110,059 synthesized, 122,340 after the post-route ECO (16,234 scan flops), 2,411 delay cells |
+| outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.97 % at the floorplan (55.7 % after the ECO) |
+| static IR drop | at most 2.5 % per rail | 1.31 % on VDD, 1.44 % on VSS, fed over the M9 pins |
+| SLVT cells | at most 32 % of instances | 5.1 % |
 | DRC and LVS | no error class beyond a stock block's | both passed |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
-| data slew and load | Liberty's and the SDC's (320 ps) | met at every corner, worst 296.4 ps and 19.45 of 23.04 fF |
-| pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.5 % and 22.7 % (C missed) |
-| stage margins, 1,000 worst endpoints | 95 % covered | 99.9 % (placement), 100 % (tree), 100 % (global route) |
+| data slew and load | Liberty's and the SDC's (320 ps) | met at every corner, worst 287.1 ps and 20.36 of 23.04 fF |
+| pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.5 % and 24.0 % (C missed) |
+| stage margins, 1,000 worst endpoints | 95 % covered | 99.4 % (placement), 100 % (tree), 100 % (global route) |
 | scan shift | 16 chains | 16 chains shift, 16,234 flops |
-| hand-off views read back | every view | 16 of 16 checks, the models' 54 port figures equal to the block's timing (tolerance 2 ps) |
-| detailed router memory | fits the machine | 47,866 of 48,327 MB at the ECO's peak, 120 kB in swap |
-| power at TT, workload | reported | 72.62 mW (estimate), 37.20 mW in the SRAM macros, 16.63 mW in the clock network |
+| hand-off views read back | every view | 16 of 16 checks |
+| detailed router memory | fits the machine | 40,695 MB (route) and 39,754 MB (ECO) on the 47.2 GiB machine, no swap |
+| power at TT, workload | release 1.1: at most 64.4 mW (specification, section Power) | 64.19 mW (estimate), 72.62 mW in release 1.0 |
+| run time of `make signoff`, 8 threads | release 1.1: at most 5 h | 4 h 22.4 min |
 
 Figures that rest on the kit's abstract, typical-only SRAM model are estimates: timing through the macros and their
-power. The 72.62 mW includes the specification's fixed 26 mW for the macros (3 mW a bank, 2 mW the queue).
+power. The 64.19 mW includes the specification's fixed 26 mW for the macros (3 mW a bank, 2 mW the queue).
 
 ## Open items
 
-Release 1.0 (commit 8e27d5a, tag `v1.0`) gave SIGNOFF PASS for `binner` in run `signoff_1_0b` (28 checks,
-`make signoff THREADS=8` in a fresh clone), and its release bars passed (29). It is not signed off against every
-target because of the C miss below, so `make layout-checks` failed and `make signoff` ended with status 2.
+Release 1.0 (commit 8e27d5a, tag `v1.0`) gave SIGNOFF PASS in run `signoff_1_0b` and stays buildable from its tag.
+Release 1.1 (commit 0bcc547) gave SIGNOFF PASS in run `signoff_1_1c`. Neither is signed off against every target,
+because of the C miss below, so `make layout-checks` fails and `make signoff` ends with make's error status.
 
-Release 1.1 (power and area recovery) is in progress and not signed off. Its changes have landed: a clock gate for
-each bank macro, a BUFx12f clock tree, chains stitched in leaf order, hold targets from the estimate error, and an
-ECO that routes in a session of its own. Its second release run, `signoff_1_1b` (commit dedfc84, one `make signoff`
-from a fresh clone, `runs/signoff_1_1b.rst`), drew 64.19 mW (estimate; target 64.4 mW, from the breakdown in
-`runs/power_1_0.rst`), had 122,337 cells and 2,410 delay cells (release 1.0: 131,733 and 10,981), equal throughput,
-setup at every corner (+39.3 ps at SS), 316.2 ps of insertion and 59.7 ps of skew at SS, an IR drop of 1.31 % on VDD
-and 1.44 % on VSS, the frozen outline, and took 4 h 28.6 min. It ended in SIGNOFF FAIL on two checks:
-
-- slack: hold -2.2 ps at FF on one scan input. The ECO's repair buffered the launching flop's output net and left the
-  scan input alone on a 0.2 ps stub, so the flop's delay fell by 32 ps; the hold repair after it judged the new net
-  on wire-load models (EST-0027). Not fixed; a first fix, which kept the ECO from sizing registers, was tried on
-  that run's routed database, did not remove the miss and was reverted.
-- electrical: two pins at up to 352.4 ps of slew (limit 320) on a bank write-data net that came out of the route
-  stage and that the ECO's slew repair left; its cause is not yet found and it is not fixed.
-
-Release 1.1 needs these two fixed and one more release run.
-
-- The pre-route wire C misses its 90th-percentile limit, 22.7 % against 20 %. A per-layer value cannot see a net's
-  neighbours, and after three fits a search found no non-negative per-layer values under 21 %
-  (`runs/correlation.rst`). The miss stands in `signoff/pending`.
-- Global route took 129 minutes in run `signoff_1_0b`, nearly all in hold repair (`runs/hold_global_route.rst`). In
-  the release 1.1 trial it took 23 minutes with hold repaired to 15 ps under a 40 ps setup margin, and 29.5 minutes
-  in run `signoff_1_1b`.
-- The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.8 ps at FF
-  (release 1.1 trial), which uses up the guard of the 15 ps target; the ECO repairs what falls under 5 ps.
-- The ECO's repair has no wire estimate for its new nets (EST-0027). Its own nets had no slew or load miss in
-  run `signoff_1_1b`, but it left the two slew misses above on a net that it did not change.
+- The pre-route wire C misses its 90th-percentile limit, 24.0 % against 20 % in run `signoff_1_1c` (22.7 % in
+  release 1.0). A per-layer value cannot see a net's neighbours, and a search found no non-negative per-layer values
+  under 22 % on these nets (`runs/correlation.rst`). The miss stands in `signoff/pending`.
+- The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 12.7 ps at FF
+  in run `signoff_1_1c` (`make hold-error`), so the 15 ps target keeps only 2.3 ps of guard over the ECO's 5 ps
+  margin, where the rule of review row R11-3 asks for 5 ps and gives a target of 18 ps. No endpoint was under zero
+  on extracted wires before the ECO in that run; the target stays at 15 ps in release 1.1.
+- The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
+  margin of 5 ps has to cover the difference: in run `signoff_1_1c` the estimate put 37.3 ps on a flop output that
+  extraction of `signoff_1_1b` put at 34.7 ps. Its slew repair sizes buffering on Steiner estimates too, and nets
+  still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
+- One control mutant of 20 survives (95 %, limit 70 %): it holds `walk_read || walk_clear || read_issue` at 1 in
+  the bank macro's enable term, which only costs power.
+- Register groups whose gated clock runs while their flops hold are not regated in release 1.1 (specification,
+  section Power).
 
 ## Build
 
@@ -84,14 +75,14 @@ unless `THREADS` is given (`make place THREADS=8`), and the detailed router alwa
 
 ## Memory
 
-The detailed router held 42,083 MB in the route stage of run `signoff_1_0b` on 8 threads. In that run the
-post-route ECO routed in the same session as its timing data, and its router grew to 47,145 MB, with 120 kB in a
-16 GiB swap file added by hand. The ECO now routes in a session that holds only the database: on the same routed
-block its router peaked at 41,173 MB, with 0 markers and the same database as the release. In run `signoff_1_1`
-the routers reported peaks of 40,440 MB (route) and 39,853 MB (ECO), and the run's largest resident set was
-41,410 MB, on the 47.2 GiB machine without swap. In run `signoff_1_1b` they reported 40,994 MB and 40,346 MB, and the memory
-sampler's largest resident sets were 40,748 MB and 40,181 MB. `make signoff`, `route` and `eco` stop on a machine with less than
-46 GiB of memory and swap together, about 10 % above the larger peak.
+The detailed router held 42,083 MB in the route stage of release 1.0's run `signoff_1_0b` on 8 threads, and its
+post-route ECO, which then routed in the same session as its timing data, 47,145 MB with a swap file added by hand.
+The ECO now routes in a session that holds only the database. In release 1.1's run `signoff_1_1c` the routers
+reported peaks of 40,695 MB (route) and 39,754 MB (ECO), the memory sampler's largest resident sets were
+40,597 MB and 39,623 MB, and every other OpenROAD session stayed under 7.1 GB, on the 47.2 GiB machine without swap
+(`runs/signoff_1_1c.rst`; earlier runs in `runs/route_memory.rst` and the run records). `make signoff`, `route` and
+`eco` stop on a machine with less than 46 GiB (49,392 MB) of memory and swap together, 20 % above the largest
+router peak of the release 1.1 runs (40,994 MB, route stage of run `signoff_1_1b`).
 
 ## Test
 
