@@ -161,4 +161,9 @@ d9e9832  8      18 min 39 s  records run ``signoff_1_1b`` (run as 6c3afa1, the
                              same tree before its message was reworded);
                              beside that run's ECO trial (report session)
                              and a timing probe, global placement 15 min 52 s
+0bcc547  8      22 min 02 s  release 1.1's commit (run ``signoff_1_1c``);
+                             beside that run's post-run checks and the next
+                             row's CI
+5268021  8      21 min 27 s  records run ``signoff_1_1c``; beside the previous
+                             row's CI for its first 13 minutes
 =======  =====  ===========  ==================================================

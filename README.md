@@ -57,11 +57,13 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
   margin, where the rule of review row R11-3 asks for 5 ps and gives a target of 18 ps. No endpoint was under zero
   on extracted wires before the ECO in that run; the target stays at 15 ps in release 1.1.
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
-  margin of 5 ps has to cover the difference: in run `signoff_1_1c` the estimate put 37.3 ps on a flop output that
-  extraction of `signoff_1_1b` put at 34.7 ps. Its slew repair sizes buffering on Steiner estimates too, and nets
+  margin of 5 ps has to cover the difference: in the trial on run `signoff_1_1b`'s routed database the estimate put
+  37.3 ps on a flop output that extraction of that run's rerouted block put at 34.7 ps. Its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
 - One control mutant of 20 survives (95 %, limit 70 %): it holds `walk_read || walk_clear || read_issue` at 1 in
-  the bank macro's enable term, which only costs power.
+  the bank macro's enable term, which changes no output and only costs power. A test that catches it has to check
+  the macro enable's duty, and the bench is locked in release 1.1, since the power figure is measured on its
+  workload; it is left for a later release.
 - Register groups whose gated clock runs while their flops hold are not regated in release 1.1 (specification,
   section Power).
 
@@ -88,7 +90,7 @@ router peak of the release 1.1 runs (40,994 MB, route stage of run `signoff_1_1b
 
 CI runs `.ci/run`: the bench sign-off beside `make global-place`, the early sign-off, the floorplan and scan check
 and a four-state reset run (both also on a damaged input, which must fail), and the correlation search's test. All 8
-steps passed in 18 min 39 s on commit d9e9832 (`runs/ci_time.rst`). The bench alone is
+steps passed in 21 min 27 s on commit 5268021, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is
 `signoff run signoff/binner.toml --only lock,design,bench`, and `+test=NAME` selects one run.
 
 ## Tools
