@@ -3,6 +3,7 @@
   "files": [
     "rtl/binner_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/tie_value.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/cdc_handshake.sv",

@@ -50,9 +50,12 @@ module ahb_regs (
   localparam logic [4:0] INDEX_BLOCKS      = 5'd15;
   localparam logic [4:0] INDEX_AXI_ERRORS  = 5'd16;
 
-  localparam logic [31:0] ID_VALUE = 32'h42494E01;
+  // Identification: the device code is fixed, and the revision byte comes from tie cells
+  localparam logic [23:0] ID_DEVICE   = 24'h42494E;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   logic [4:0]  address_index;
+  logic [7:0]  id_revision;
   logic        address_mapped;
   logic        address_command;
   logic        address_setup;
@@ -221,6 +224,14 @@ module ahb_regs (
 
   assign irq = |(irq_status_q & irq_enable_q);
 
+  // ID revision
+  tie_value #(
+    .WIDTH(8),
+    .VALUE(ID_REVISION)
+  ) u_id_revision (
+    .value(id_revision)
+  );
+
   // Read data
   assign snapshot = snapshot_seen_q ? status_word : '0;
 
@@ -228,7 +239,7 @@ module ahb_regs (
 
   always_comb begin
     case (phase_index_q)
-      INDEX_ID:          read_value = ID_VALUE;
+      INDEX_ID:          read_value = {ID_DEVICE, id_revision};
       INDEX_STATUS:      read_value = status_value;
       INDEX_IRQ_STATUS:  read_value = {28'd0, irq_status_q};
       INDEX_IRQ_ENABLE:  read_value = {28'd0, irq_enable_q};
