@@ -81,8 +81,8 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn
 place: $(RESULTS)/3_place.odb $(RESULTS)/3_place.png $(WORK)/reports/3_congestion.txt
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/place.tcl flow/lib/scan_stitch.tcl \
-	  flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/margins.tcl $(TECH)/asap7.tcl
+	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/held_ties.tcl \
+	  flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/margins.tcl flow/$(DESIGN)/spares.tcl $(TECH)/asap7.tcl
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(RUN_OPENROAD) -log $(WORK)/logs/3_place.log flow/lib/place.tcl

@@ -9,8 +9,8 @@ GLOBAL_RESULTS := $(RESULTS)/global
 global-place: $(GLOBAL_RESULTS)/3_1_global_place.odb
 
 $(STAMPS)/global_place: $(RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl \
-	  flow/$(DESIGN)/setup.tcl $(TECH)/asap7.tcl
+	@$(STAMP) $@ $< $(SDC_FILES) flow/lib/common.tcl $(PARASITICS) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/held_ties.tcl \
+	  flow/$(DESIGN)/setup.tcl flow/$(DESIGN)/spares.tcl $(TECH)/asap7.tcl
 
 $(GLOBAL_RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place
 	@mkdir -p $(GLOBAL_RESULTS) $(WORK)/logs $(REPORTS)

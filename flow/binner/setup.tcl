@@ -45,3 +45,11 @@ set slvt_limit_pct 32
 set place_density 0.62
 set place_pad_left 0
 set place_pad_right 0
+
+# Spare cells
+# Groups stand about a pitch apart in the south band and the bank channels, and four at the fabric clock's sinks.
+set spare_pitch 25.0
+set spare_cluster_clock fabric_clk
+set spare_pattern spare_*
+# Tie pairs of constant words that a metal change can set
+set held_ties {u_regs.u_id_revision.gen_bit*}

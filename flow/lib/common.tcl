@@ -111,8 +111,19 @@ proc repair_with_scan_enable_free {args} {
 }
 
 # Unconstrained endpoints, unclocked registers, clocks on one register, loops and generated clocks
+# Spare flops have their clock pins tied until a change uses them, so they are left out.
 proc check_constrained {report} {
-  set errors [sta::check_timing_cmd 0 0 1 1 1 1 1]
+  global spare_pattern
+  set errors {}
+  foreach error [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set objects [lrange $error 1 end]
+    if {[info exists spare_pattern]} {
+      set objects [lsearch -all -inline -not $objects $spare_pattern/*]
+    }
+    if {[llength $objects] > 0 || [llength $error] == 1} {
+      lappend errors [concat [list [lindex $error 0]] $objects]
+    }
+  }
   set out [open $report w]
   foreach error $errors {
     puts $out [lindex $error 0]

@@ -16,8 +16,14 @@ repair_with_scan_enable_free -pre_placement -buffer_gain $buffer_gain
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
 
+# Constant words from tie cells
+source $::env(FLOW_LIB)/held_ties.tcl
+
 # Scan chains by location
 source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# Spare cells
+source $::env(BLOCK_DIR)/spares.tcl
 
 # Supply pins
 # The buffers added here have no supply net until the connection rules run again, as the routing stage does.

@@ -21,6 +21,9 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
 write_stage $::env(RESULTS_DIR)/3_1_global.odb
 
+# Constant words from tie cells
+source $::env(FLOW_LIB)/held_ties.tcl
+
 # Scan chains by location
 source $::env(FLOW_LIB)/scan_stitch.tcl
 
@@ -29,6 +32,9 @@ source $::env(FLOW_LIB)/scan_stitch.tcl
 # over long wires. Each load gets a tie of its own beside it.
 repair_tie_fanout -separation 1 [join $tech(tie_lo) /]
 repair_tie_fanout -separation 1 [join $tech(tie_hi) /]
+
+# Spare cells
+source $::env(BLOCK_DIR)/spares.tcl
 
 # Electrical repair
 estimate_parasitics -placement

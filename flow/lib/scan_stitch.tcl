@@ -70,9 +70,13 @@ set die_width [expr {max([$die dx], [$die dy])}]
 set order 10
 array unset domain_flops
 # Any flop with scan pins counts, since repair may have resized a swapped flop to a size outside the swap map.
+# Spare flops join a chain only in the change that uses them.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL" || [$master findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  if {[info exists spare_pattern] && [string match $spare_pattern [$inst getName]]} {
     continue
   }
   set port [scan_clock_port [$inst findITerm CLK]]
@@ -261,7 +265,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![scan_unloaded_buffer $inst]} {
+    if {[$inst isDoNotTouch] || ![scan_unloaded_buffer $inst]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -273,7 +277,7 @@ while {$removed} {
 }
 foreach master [list [lindex $tech(tie_lo) 0]] {
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
       continue
     }
     set loaded 0
