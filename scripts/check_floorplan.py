@@ -16,6 +16,12 @@ EDGE_UM = 2.0
 CORNER_UM = 30.0
 CHAINS = 16
 FABRIC_CHAIN = 15
+MACRO_HALO_UM = 2.0
+SPARE_GROUPS_MIN = 60
+SPARE_GROUP = {"NAND2x1": 4, "NOR2x1": 2, "INVx2": 2, "AOI22x1": 1, "OAI22x1": 1, "XOR2x1": 1, "BUFx4": 1,
+               "SDFHx1": 2, "TIELOx1": 2}
+SPARE_CLUSTER_UM = 20.0
+SPARE_CLUSTER_GROUPS = 4
 
 PIN_SIDES = [
     ("prim_*", "west"),
@@ -220,7 +226,12 @@ def synchronizer(inst):
     return any(part in inst.getName() for part in ("u_core_reset", "u_fabric_reset"))
 
 
-flops = [inst for inst in block.getInsts() if is_flop(inst)]
+def is_spare(inst):
+    return re.match(r"spare_g\d+_", inst.getName()) is not None
+
+
+# Spare flops join a chain only in the change that uses them.
+flops = [inst for inst in block.getInsts() if is_flop(inst) and not is_spare(inst)]
 plain = [inst.getName() for inst in flops if not is_scan(inst) and not synchronizer(inst)]
 scan_count = sum(1 for inst in flops if is_scan(inst))
 record("scan_swap", not plain, f"{scan_count} of {len(flops)} flops are scan flops"
@@ -296,6 +307,56 @@ else:
     lengths = [len(members) for _, members, _ in chains]
     record("chains", not problems, "; ".join(problems[:6]) or
            f"{CHAINS} chains, {min(lengths)} to {max(lengths)} flops, one clock each")
+
+# Spare groups
+# Each group holds the planned mix, stands clear of every macro halo and hard blockage, has its gates
+# dont_touch and its flops free, and at least four groups stand near the fabric clock's registers.
+groups = {}
+for inst in block.getInsts():
+    if is_spare(inst):
+        groups.setdefault(inst.getName().split("_")[1], []).append(inst)
+keepouts = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        halo = MACRO_HALO_UM * block.getDbUnitsPerMicron()
+        keepouts.append((inst.getName(), box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+for blockage in block.getBlockages():
+    if not blockage.isSoft():
+        box = blockage.getBBox()
+        keepouts.append(("a placement blockage", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+problems = []
+if len(groups) < SPARE_GROUPS_MIN:
+    problems.append(f"{len(groups)} groups, fewer than {SPARE_GROUPS_MIN}")
+for group, members in sorted(groups.items()):
+    mix = {}
+    for inst in members:
+        master = inst.getMaster().getName().split("_")[0]
+        mix[master] = mix.get(master, 0) + 1
+        box = inst.getBBox()
+        for name, x0, y0, x1, y1 in keepouts:
+            if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
+                problems.append(f"{inst.getName()} stands in the halo of {name}")
+        if is_flop(inst) == bool(inst.isDoNotTouch()) and not master.startswith("TIE"):
+            problems.append(f"{inst.getName()} is {'dont_touch' if is_flop(inst) else 'not dont_touch'}")
+    if mix != SPARE_GROUP:
+        problems.append(f"group {group} holds {mix}")
+if stitched:
+    fabric = [inst for index, members, _ in chains if index == FABRIC_CHAIN for inst in members]
+    near = set()
+    reach = SPARE_CLUSTER_UM * block.getDbUnitsPerMicron()
+    for group, members in groups.items():
+        x, y = members[0].getLocation()
+        if any(abs(x - flop.getLocation()[0]) <= reach and abs(y - flop.getLocation()[1]) <= reach for flop in fabric):
+            near.add(group)
+    if len(near) < SPARE_CLUSTER_GROUPS:
+        problems.append(f"{len(near)} groups within {SPARE_CLUSTER_UM:g} um of the fabric clock's registers, "
+                        f"fewer than {SPARE_CLUSTER_GROUPS}")
+    near_text = f", {len(near)} within {SPARE_CLUSTER_UM:g} um of the fabric clock's registers"
+else:
+    near_text = ", fabric clock's registers not judged before the chains are stitched"
+record("spares", not problems, "; ".join(problems[:6]) or
+       f"{len(groups)} groups of {sum(SPARE_GROUP.values())} cells, none in a halo or keep-out" + near_text)
 
 # Pending rows
 pending = {}

@@ -30,6 +30,7 @@ CLOCK_SUBGROUPS = [
 ]
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"spare_g\d+_")
 
 
 class InputError(Exception):
@@ -484,7 +485,7 @@ def breakdown(args, out):
 
     # Flops and their clock pins
     flops = [n for n, c in cells.items() if liberty.clock_pin(c) and not c.startswith("ICG")
-             and c not in (BANK_MACRO, QUEUE_MACRO)]
+             and c not in (BANK_MACRO, QUEUE_MACRO) and not SPARE.match(n)]
     per_clock_edge = defaultdict(list)
     flop_clock = {}
     for name in flops:
@@ -530,6 +531,8 @@ def breakdown(args, out):
             continue
         if PHYSICAL.match(cell):
             group = "tap and filler cells"
+        elif SPARE.match(name):
+            group = "spare cells"
         elif name in clock_members:
             group = f"clock: {clock_members[name]}"
         elif re.match(r"HB\d", cell):
@@ -545,7 +548,7 @@ def breakdown(args, out):
                    "clock: trunk", "clock: gate and register drivers", "clock: branch pads",
                    "clock: tree and leaf buffers", "clock: clock gates (ICG)", "clock: other clock buffers",
                    "register clock pins", "registers, data and leakage", "combinational logic",
-                   "data buffers and inverters", "delay cells (HB)", "tap and filler cells"]
+                   "data buffers and inverters", "delay cells (HB)", "spare cells", "tap and filler cells"]
     unknown = set(groups) - set(group_order)
     if unknown:
         raise InputError(f"groups without a place in the report: {sorted(unknown)}")

@@ -73,6 +73,8 @@ def kind(master):
 
 def cause(inst):
     master = inst.getMaster()
+    if re.match(r"spare_g\d+_", inst.getName()):
+        return "spares", "spare groups (spare_g*)"
     if kind(master) == "taps":
         return "taps", "tap cells"
     if master.getType() in TIE_TYPES:
@@ -237,12 +239,15 @@ try:
         f"final {args.final}",
         f"  utilization {final:.2f} % ({final_areas['cells']:.1f} um2 of cells, {final_areas['taps']:.1f} of taps, "
         f"{final_areas['macros']:.1f} of macros), {fill_count} fill cells of {final_areas['fill']:.1f} um2 left out",
+        f"  spares {growth_cells[('spares', 'spare groups (spare_g*)')]} cells of "
+        f"{growth_area[('spares', 'spare groups (spare_g*)')]:.1f} um2, "
+        f"{points(growth_area[('spares', 'spare groups (spare_g*)')], core_area):.2f} points of the utilization",
         "",
         f"{'growth after the floorplan':54s} {'cells':>8s} {'um2':>9s} {'points':>7s}",
     ]
     order = list(dict.fromkeys([entry[1] for entry in CAUSES] + ["resized cells", "removed cells", "antenna diodes"]))
     by_group = collections.OrderedDict()
-    for group in ["clock tree", "hold", "repair", "scan", "tie cells", "taps", "other"]:
+    for group in ["clock tree", "hold", "repair", "scan", "tie cells", "spares", "taps", "other"]:
         items = sorted((item for key_group, item in growth_area if key_group == group),
                        key=lambda item: order.index(item) if item in order else len(order))
         if not items:

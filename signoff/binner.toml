@@ -93,6 +93,13 @@ needs = ["build/binner/3_place.odb"]
 command = "scripts/check_floorplan.sh"
 says = "FAIL  pins"
 
+[[fault]]
+name = "spare_in_halo"
+build = "openroad -python -exit -no_init tests/faults/floorplan_misplaced.py build/binner/3_place.odb build/binner/3_place.odb"
+needs = ["build/binner/3_place.odb"]
+command = "scripts/check_floorplan.sh"
+says = "FAIL  spares"
+
 # Release 1.1 targets: power and cells recovered, throughput held at release 1.0's
 # The power target is release 1.0's 72.62 mW less the 8.21 mW that the measures of release 1.1 are estimated
 # to save (specification, section Power).

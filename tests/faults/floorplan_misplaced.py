@@ -1,4 +1,5 @@
-# Deliberate test bug: moves prim_valid to the east edge and turns the first bank macro back to R0
+# Deliberate test bug: moves prim_valid to the east edge, turns the first bank macro back to R0 and puts a spare
+# gate under it
 
 import sys
 
@@ -22,5 +23,11 @@ banks = sorted((inst for inst in block.getInsts() if "u_bank" in inst.getName() 
 if banks:
     banks[0].setPlacementStatus("PLACED")
     banks[0].setOrient("R0")
+
+# First spare gate under the first bank macro
+spares = sorted((inst for inst in block.getInsts() if inst.getName().startswith("spare_g")), key=lambda inst: inst.getName())
+if banks and spares:
+    box = banks[0].getBBox()
+    spares[0].setLocation(box.xMin(), box.yMin())
 
 odb.write_db(database, sys.argv[2])
