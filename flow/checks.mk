@@ -177,3 +177,35 @@ macro-paths:
 	    $(RUN_OPENROAD) -log $(CHECKS_DIR)/macro_paths_$$corner.log scripts/macro_paths.tcl || exit 1; \
 	  cat $(CHECKS_DIR)/macro_paths_$$corner.txt; \
 	done
+
+# Fingerprint of the routed base: every placed instance and each GDS layer below M1
+# fingerprint-check writes the build's own fingerprint to a folder of its own and never rewrites BASE_FINGERPRINT,
+# so a base fingerprinted before a damaging change is still there to be compared with.
+.PHONY: fingerprint fingerprint-check
+FINGERPRINT         := $(RESULTS)/base_fingerprint
+FINGERPRINT_REBUILT := $(CHECKS_DIR)/base_fingerprint
+TECH_LEF             = $(shell echo 'puts $$tech(lef)' | cat $(TECH)/asap7.tcl - | tclsh)
+fingerprint_write    = $(PYTHON) scripts/base_fingerprint.py write --odb $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds \
+  --tech-lef $(TECH_LEF) --layer-map $(TECH)/asap7.map --lyt $(PLATFORM)/KLayout/asap7.lyt --openroad $(OPENROAD) \
+  --out $(1)
+
+ifneq ($(filter fingerprint-check,$(MAKECMDGOALS)),)
+  ifeq ($(BASE_FINGERPRINT),)
+    $(error fingerprint-check needs BASE_FINGERPRINT=<folder of the released base's fingerprint>)
+  endif
+endif
+
+fingerprint: $(FINGERPRINT)/summary.txt
+
+# The routed views are stamped but not prerequisites, so that a copied build with only its final views is not remade.
+$(STAMPS)/fingerprint: $(TECH)/asap7.tcl FORCE
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds scripts/base_fingerprint.py $(TECH_LEF) \
+	  $(TECH)/asap7.map $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp
+
+$(FINGERPRINT)/summary.txt $(FINGERPRINT_REBUILT)/summary.txt: $(STAMPS)/fingerprint
+	@rm -rf $(@D)
+	$(call fingerprint_write,$(@D))
+
+fingerprint-check: $(FINGERPRINT_REBUILT)/summary.txt
+	@$(PYTHON) scripts/base_fingerprint.py check --released $(BASE_FINGERPRINT) --rebuilt $(FINGERPRINT_REBUILT) \
+	  > $(CHECKS_DIR)/fingerprint_check.txt; status=$$?; cat $(CHECKS_DIR)/fingerprint_check.txt; exit $$status
