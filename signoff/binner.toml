@@ -93,6 +93,14 @@ needs = ["build/binner/3_place.odb"]
 command = "scripts/check_floorplan.sh"
 says = "FAIL  pins"
 
+# make fingerprint must have run on the unmoved base first, since the check compares with that fingerprint.
+[[fault]]
+name = "base_cell_moved"
+build = "python3 tests/faults/base_cell_moved.py build/binner/6_final.odb build/binner/6_final.gds"
+needs = ["build/binner/6_final.odb", "build/binner/6_final.gds", "build/binner/base_fingerprint/instances.txt.gz"]
+command = "make fingerprint-check BASE_FINGERPRINT=build/binner/base_fingerprint"
+says = "moved from"
+
 # Release 1.1 targets: power and cells recovered, throughput held at release 1.0's
 # The power target is release 1.0's 72.62 mW less the 8.21 mW that the measures of release 1.1 are estimated
 # to save (specification, section Power).
