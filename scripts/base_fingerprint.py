@@ -330,6 +330,7 @@ def compare_instances(released, rebuilt):
     """Walks both name-sorted lists together and returns the differences, name by name."""
     differences = []
     count = {"released": 0, "rebuilt": 0}
+    masters = {"released": {}, "rebuilt": {}}
     digests = {"released": hashlib.sha256(), "rebuilt": hashlib.sha256()}
     sides = {"released": read_instances(released), "rebuilt": read_instances(rebuilt)}
     current = {side: next(rows, None) for side, rows in sides.items()}
@@ -337,6 +338,7 @@ def compare_instances(released, rebuilt):
     def advance(side):
         row = current[side]
         count[side] += 1
+        masters[side][row[1]] = masters[side].get(row[1], 0) + 1
         digests[side].update((" ".join(str(field) for field in row) + "\n").encode())
         current[side] = next(sides[side], None)
         return row
@@ -359,21 +361,21 @@ def compare_instances(released, rebuilt):
                 differences.append(f"instance {name} moved from ({old[2]}, {old[3]}) to ({new[2]}, {new[3]})")
             if old[4] != new[4]:
                 differences.append(f"instance {name} orientation changed from {old[4]} to {new[4]}")
-    return differences, count, {side: digest.hexdigest() for side, digest in digests.items()}
+    return differences, count, masters, {side: digest.hexdigest() for side, digest in digests.items()}
 
 
 def check(args):
     if os.path.realpath(args.released) == os.path.realpath(args.rebuilt):
         raise CannotRun(f"the released and rebuilt fingerprints are the same folder, {args.released}")
     released, rebuilt = read_summary(args.released), read_summary(args.rebuilt)
-    instance_differences, count, digests = compare_instances(os.path.join(args.released, INSTANCES),
+    instance_differences, count, masters, digests = compare_instances(os.path.join(args.released, INSTANCES),
                                                              os.path.join(args.rebuilt, INSTANCES))
 
     # Each list must be the one its summary describes
     for side, summary in (("released", released), ("rebuilt", rebuilt)):
         folder = getattr(args, side)
-        if summary["instances"] != (count[side], digests[side]):
-            raise CannotRun(f"{os.path.join(folder, INSTANCES)} does not match the instances line of its summary")
+        if summary["instances"] != (count[side], digests[side]) or summary["masters"] != masters[side]:
+            raise CannotRun(f"{os.path.join(folder, INSTANCES)} does not match the instances and masters of its summary")
 
     differences = []
     for key in ("top", "gds_dbu", "metal"):
