@@ -73,7 +73,10 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
 `build/`. `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC, and `make handoff-check` reads them back.
 `make layout-checks` runs our own checks, `make layout-faults` each on a damaged copy, and `make images` the
 pictures. `make signoff` does all of this from a clean checkout, with the `signoff` command. Tools use 4 threads
-unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8.
+unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint` records
+the routed base (every instance's place and the GDS layers below M1) in `build/binner/base_fingerprint`, and
+`make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a released base's fingerprint
+(`runs/fingerprint_check.rst`).
 
 ## Memory
 
