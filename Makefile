@@ -127,6 +127,7 @@ endif
 
 signoff: handoff
 	@mkdir -p $(LOGS)
+	$(MAKE) fingerprint
 	status=0; \
 	{ $(MAKE) layout-checks > $(LOGS)/layout_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) handoff-check > $(LOGS)/handoff_check.log 2>&1 && exit $$checks; } & own=$$!; \
