@@ -1,0 +1,16 @@
+Releases
+========
+
+Each release is named by the commit that its release run was built from and by that run. The run is one
+``make signoff THREADS=8`` in a fresh clone of the commit with an empty build folder, and its record holds the
+figures. The repository carries no tags, so the commit is the only name that reaches every checkout.
+
+=======  ========  ================  ==============================================  ===========================
+release  commit    run               sign-off                                        record
+=======  ========  ================  ==============================================  ===========================
+1.0      8e27d5a   ``signoff_1_0b``  SIGNOFF PASS, correlation miss listed           ``runs/signoff_1_0b.rst``
+1.1      0bcc547   ``signoff_1_1c``  SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_1c.rst``
+                                     miss listed
+=======  ========  ================  ==============================================  ===========================
+
+To build a release, check out its commit (``git checkout 0bcc547``) in a fresh clone and run ``make signoff``.

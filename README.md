@@ -45,7 +45,8 @@ power. The 64.19 mW includes the specification's fixed 26 mW for the macros (3 m
 
 ## Open items
 
-Release 1.0 (commit 8e27d5a, tag `v1.0`) gave SIGNOFF PASS in run `signoff_1_0b` and stays buildable from its tag.
+Release 1.0 (commit 8e27d5a) gave SIGNOFF PASS in run `signoff_1_0b` and stays buildable from its commit. The releases
+are listed by commit and run in `runs/releases.rst`.
 Release 1.1 (commit 0bcc547) gave SIGNOFF PASS in run `signoff_1_1c`. Neither is signed off against every target,
 because of the C miss below, so `make layout-checks` fails and `make signoff` ends with make's error status.
 
