@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. Items
 DR-1 to DR-15 come from the first review and R2-1 to R2-6 from a second
 review of the revised plan. R11-1 to R11-5 come from the review of the
 release 1.1 plan (power and area recovery), which one reviewer worked
-through with only the requirements and that plan. Every fix below is in the tile binner
+through with only the requirements and that plan. R12-1 to R12-5 come from the review of the
+plan for releases 1.2 and 1.3 (spare cells and a metal-only ECO), worked through in the same way. Every fix below is in the tile binner
 specification. Bench runs are ``test=NAME`` runs of ``tb/binner_tb.sv``. Results name
 the run that gave them.
 
@@ -176,3 +177,33 @@ the run that gave them.
      - Each such gate is listed in the specification with its enable and reset term and reviewed before its RTL, or left to a later release.
      - a row in this table for each such gate, with the bench run that tests it
      - no register group is regated in release 1.1; the groups and their bound of 4.16 mW are left for a later release (specification, section Power)
+   * - R12-1
+     - The ECO was checked against a base rebuilt by the same run from a tagged commit. A base rebuilt on changed tools (one cell a site away) passes the frozen check against itself, so the new metal would fit a base that was never made, and a checkout without tags cannot build the base at all.
+     - serious
+     - Release 1.2's RTL, bench and scripts stay as released and release 1.3's RTL and test changes are a patch in ``eco/`` applied to a copy. Release 1.2 records a fingerprint of its base (every instance's master, place and orientation, and each base layer of the GDS), and the release 1.3 rebuild is held to it before the ECO. Releases are named by commit and run (``runs/releases.rst``).
+     - ``make fingerprint-check`` in release 1.3's ``make signoff``, and the fault ``base_cell_moved``
+     - the fault is caught on the release 1.1 build (``runs/fingerprint_check.rst``); release 1.2's fingerprint comes from its release run
+   * - R12-2
+     - A fabric reset alone set IRQ_STATUS bit 4: after a frame that overflowed, OVERFLOW stays 1, the fabric reset clears the fabric copy, and the next snapshot shows a rise from 0 to 1.
+     - serious
+     - Bit 4 (DROP) sets only on a rise between two snapshots that both arrived after the last reset of either domain (interface, section Release 1.3: early overflow interrupt).
+     - release 1.3 bench tests with a fabric reset and with a core reset after a frame that overflowed
+     - open until the release 1.3 bench runs
+   * - R12-3
+     - The trigger's meaning was not pinned down: following the allocator's exhaustion flag would set the bit in a frame that drops nothing (a pool used up by the start refill).
+     - serious
+     - The trigger is STATUS.OVERFLOW as the interface defines it, set by a dropped append and carried in every snapshot (interface, section Pool exhaustion).
+     - ``test=exhaustion`` (pool used up by the start refill with no drop, and a drop in mid-frame with the time at which the fabric side sees OVERFLOW), and the release 1.3 tests
+     - open until the release 1.2 sign-off bench check
+   * - R12-4
+     - A 35 um grid over the 297 x 186 um core leaves about 30 points after the bank row and the queue macro, the floorplan has four channels, not eight, and at most one group stands near the AHB registers, where the change needs two or three fabric-clock flops and about 15 gates.
+     - moderate
+     - A 25 um grid over the south band, groups up the four bank channels and a cluster of four groups at the fabric clock's registers, placed by query after global placement and reported by region and kind.
+     - the floorplan check's item ``spares`` (fault ``spare_in_halo``), and the spare picture and table of release 1.2
+     - 60 groups (44 in the south band, 12 in the channels, 4 at the AHB registers), 960 cells of 121.6 um2 on a trial placement of release 1.2's netlist
+   * - R12-5
+     - Copying the changed registers' fan-in cones misses the read path (``ahb_rdata`` bit 4 is logic to a port), brings in the whole read mux and address decode, and a full-library synthesis picks cells that no spare group holds.
+     - moderate
+     - The patch is the logic that differs at each changed compare point (the new flops, ``irq`` and the read-data bits), written in terms of release 1.2's own registers and ports and synthesised with only the spare types allowed.
+     - equivalence of the ECO's final netlist with the patched RTL, resynthesised, and the list of spares used
+     - the patch maps to 40 cells (13 NAND2, 16 NOR2, 9 INV, 2 OAI22) and three spare flops; equivalence is open until the release 1.3 run
