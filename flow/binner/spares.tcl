@@ -98,10 +98,10 @@ proc spare_group {name x y} {
 
   set cells {}
   set gate_tie [odb::dbInst_create $block $tie_master ${name}_tie_gates]
-  set gate_net [odb::dbNet_create $block ${name}_tie_gates]
+  set gate_net [odb::dbNet_create $block ${name}_gate_inputs]
   [$gate_tie findITerm $tie_pin] connect $gate_net
   set flop_tie [odb::dbInst_create $block $tie_master ${name}_tie_flops]
-  set flop_net [odb::dbNet_create $block ${name}_tie_flops]
+  set flop_net [odb::dbNet_create $block ${name}_flop_inputs]
   [$flop_tie findITerm $tie_pin] connect $flop_net
   lappend cells $gate_tie $flop_tie
 
