@@ -1009,6 +1009,7 @@ module binner_tb;
     wait (selected == 7);
     test_frames();
     test_latency();
+    test_macro_duty();
     test_finished = 1'b1;
   end
 

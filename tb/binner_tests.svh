@@ -258,6 +258,47 @@ task automatic test_latency();
   flush_frame();
 endtask
 
+// Bank macro clock duty. A macro is clocked only for a walk, a head read or a merged write, so a
+// frame gives it at most two edges per append and two per word of the flush walk, and a running
+// frame with no primitive and an idle core give it none.
+task automatic test_macro_duty();
+  int id;
+  longint unsigned edges_start;
+  longint unsigned frame_edges;
+  longint unsigned budget;
+  longint unsigned idle_edges;
+  logic [31:0] appends;
+  logic [31:0] dropped;
+  load_case("small", id);
+  wait_idle("before macro_enable_duty");
+  setup_frame(id, POOL_BASE, LARGE_POOL, HDR_BASE, ATTRIBUTES);
+  edges_start = macro_activity::bank_edges;
+  start_frame();
+  wait_core_cycles(200);
+  idle_edges = macro_activity::bank_edges - edges_start;
+  if (idle_edges != 0)
+    fail($sformatf("macro_enable_duty: %0d bank macro clock edges in a running frame with no primitive",
+                   idle_edges));
+
+  send_prims(id, case_size[id]);
+  flush_frame();
+  read_register(REG_APPENDS, appends);
+  read_register(REG_DROPPED, dropped);
+  frame_edges = macro_activity::bank_edges - edges_start;
+  budget = 2 * (longint'(appends) + longint'(dropped)) + 8 * 2 * 256;
+  if (frame_edges > budget)
+    fail($sformatf("macro_enable_duty: %0d bank macro clock edges in a frame of %0d appends, at most %0d", frame_edges,
+                   appends, budget));
+
+  edges_start = macro_activity::bank_edges;
+  wait_core_cycles(200);
+  idle_edges = macro_activity::bank_edges - edges_start;
+  if (idle_edges != 0)
+    fail($sformatf("macro_enable_duty: %0d bank macro clock edges while the core is idle", idle_edges));
+  $display("macro_enable_duty: %0d bank macro clock edges in a frame of %0d appends (at most %0d), none while idle",
+           frame_edges, appends, budget);
+endtask
+
 // Register file, refused commands and writes while a command is in flight
 task automatic expect_field(input logic [11:0] address, input logic [31:0] written, input logic [31:0] field);
   logic [31:0] value;

@@ -1,6 +1,14 @@
 // Behavioural model of the kit's 256 x 128 macro with a plain write
 
-module fakeram_256x128 (
+// Clock edges of every instance. The testbench reads the count to check the macro enable's
+// duty, which no port shows.
+package macro_activity;
+  longint unsigned bank_edges = 0;
+endpackage
+
+module fakeram_256x128
+  import macro_activity::*;
+(
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
   input  logic         we_in,
@@ -23,5 +31,8 @@ module fakeram_256x128 (
       rd_out <= 'x;
     end
   end
+
+  always @(posedge clk)
+    bank_edges = bank_edges + 1;
 
 endmodule
