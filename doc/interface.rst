@@ -211,8 +211,42 @@ on, an append that needs a new block and finds no spare block in its bank is
 dropped and counted in DROPPED, and its bin keeps its state. Other bins carry
 on and nothing stalls. Each list is then a prefix of the list that an
 unlimited pool would give, and its header gives the tail of that prefix. The
-last block of a cut list has no link word. STATUS.OVERFLOW is set when the
-first append is dropped.
+last block of a cut list has no link word.
+
+STATUS.OVERFLOW is set by the first dropped append of a frame, and by nothing
+else. An exhausted allocator does not set it. The START refill takes up to
+eight blocks, so a pool of at most 2,056 blocks is used up before the first
+primitive is accepted. A frame on such a pool in which no bank needs a block
+beyond its spare drops nothing, and it ends with OVERFLOW clear, DROPPED 0,
+IRQ_STATUS.OVERFLOW clear and BLOCKS equal to POOL_BLOCKS. Once set, OVERFLOW
+stays set to the end of the frame and is carried by the snapshot that sets
+DONE. Only the next accepted START or a core reset clears it.
+
+Every STATUS read whose data phase ends 15 fabric cycles (35.3 ns) or more
+after the core edge at which the first append is dropped returns OVERFLOW.
+The drop is not seen at any port, but it comes in the cycle in which the
+append's bin word would have been written. For a primitive accepted at edge 0
+by an otherwise idle binner that is edge 14 at the latest (section AXI write
+channel), so OVERFLOW reads 1 from 22 fabric cycles after the acceptance. The
+bound comes from the status crossing. The core launches a new snapshot as
+soon as the four-phase handshake of the last one has returned to idle, so
+at worst the snapshot launched at the edge that sets the flag still carries
+0, and the flag waits for that handshake and the next crossing. Because the
+clocks are asynchronous, the first edge of the other clock after a change
+counts as a whole cycle:
+
+======================================================  ==================
+step                                                    at most
+======================================================  ==================
+drop counted, core's OVERFLOW flag set a cycle later    1 core cycle
+request synchronized, captured and acknowledged         4 fabric cycles
+acknowledge synchronized, request dropped               3 core cycles
+request fall synchronized, acknowledge dropped          3 fabric cycles
+acknowledge fall synchronized, next snapshot launched   3 core cycles
+next snapshot synchronized and captured                 3 fabric cycles
+data phase of the read                                  1 fabric cycle
+total                                                   14.5 fabric cycles
+======================================================  ==================
 
 AXI write channel
 -----------------

@@ -237,10 +237,19 @@ Pool exhaustion
 
 The allocator is exhausted when its bump pointer is at or above
 ``POOL_BLOCKS``, which software must set to at least 2048, the head blocks. A
-bin that then needs a new block drops its appends. The frame ends with the
-overflow bit set and the count of dropped appends in its register. We drop
-rather than stall, so nothing stalls and the other bins carry on. Every list
-is then a prefix of the list that an unlimited pool would give.
+bin that then needs a new block and finds no spare in its bank drops its
+appends, and the frame counts them. We drop rather than stall, so nothing
+stalls and the other bins carry on. Every list is then a prefix of the list
+that an unlimited pool would give.
+
+The overflow flag (STATUS.OVERFLOW) is set by the first dropped append, not
+by the allocator's exhaustion, and it holds until the next START or a core
+reset. The two differ because the START refill can use up a small pool by
+itself. A frame whose bins then never need a block beyond their banks'
+spares is exhausted from its first cycle but drops nothing, and it ends with
+the flag clear. The flag reaches the registers in the status snapshot, and
+the binner interface document (section Pool exhaustion) bounds the time from
+the drop until software reads it.
 
 Data path
 ---------
