@@ -13,6 +13,9 @@ module binner_tb;
   localparam int  FLUSH_PATH_CYCLES = 4;
   localparam int  FIRST_WRITE_LIMIT = 15;
 
+  // Fabric cycles from a dropped append to OVERFLOW in STATUS, from the interface, Pool exhaustion
+  localparam int  OVERFLOW_FABRIC_CYCLES = 15;
+
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_COMMAND = 12'h004;
@@ -280,6 +283,7 @@ module binner_tb;
   // AHB master
   logic        ahb_edge_response;
   logic [31:0] ahb_edge_data;
+  real         ahb_edge_time;
 
   task automatic ahb_wait_ready();
     int cycles = 0;
@@ -291,6 +295,7 @@ module binner_tb;
     end while (ahb_ready !== 1'b1);
     ahb_edge_response = bus_resp;
     ahb_edge_data = bus_rdata;
+    ahb_edge_time = $realtime;
     #(DRIVE_SKEW_NS);
   endtask
 
@@ -307,6 +312,7 @@ module binner_tb;
   logic [31:0] ahb_request_data [2];
   logic [31:0] ahb_result_data;
   logic        ahb_result_response [2];
+  real         ahb_result_time;
 
   initial begin : ahb_master
     forever begin
@@ -347,6 +353,7 @@ module binner_tb;
         ahb_wait_ready();
         ahb_result_data = ahb_edge_data;
         ahb_result_response[0] = ahb_edge_response;
+        ahb_result_time = ahb_edge_time;
       end
       ahb_done = 1'b1;
     end
@@ -432,6 +439,12 @@ module binner_tb;
     ahb_access(1'b1, address, data, 3'd2, ignored, response);
     if (response !== 1'b1)
       fail($sformatf("%s: expected ERROR", what));
+  endtask
+
+  // A STATUS read with the edge that ended its data phase
+  task automatic read_status_timed(output logic [31:0] status, output real edge_time);
+    read_register(REG_STATUS, status);
+    edge_time = ahb_result_time;
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -545,6 +558,7 @@ module binner_tb;
   longint unsigned window_end_beats;
   longint unsigned window_appends;
   longint unsigned first_accept_cycle;
+  real             last_accept_time;
 
   function automatic logic [127:0] stream_word(int id, int position);
     logic [127:0] word = case_words[case_first[id] + position % case_size[id]];
@@ -558,6 +572,7 @@ module binner_tb;
       expected_entries[case_bins[case_bin_start[global] + k]].push_back(word[127:96]);
     if (frame_accepted == 0)
       first_accept_cycle = core_cycle;
+    last_accept_time = $realtime;
     if (position == window_first) begin
       window_start_cycle = core_cycle;
       window_start_beats = l2.w_count;
@@ -996,6 +1011,8 @@ module binner_tb;
   initial begin : run_exhaustion
     wait (selected == 5);
     test_exhaustion();
+    test_pool_used_at_start();
+    test_overflow_in_frame();
     test_finished = 1'b1;
   end
 

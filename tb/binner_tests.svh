@@ -188,6 +188,113 @@ task automatic test_exhaustion();
   run_frame(id, case_size[id]);
 endtask
 
+// Pool used up by the START refill in a frame that drops nothing. The refill takes blocks 2048 to
+// 2055, which leaves the allocator exhausted, and bin 0 then takes bank 0's spare at its fifteenth
+// entry and never needs another block.
+task automatic test_pool_used_at_start();
+  int id;
+  int polls = 0;
+  logic [31:0] status;
+  logic [31:0] value;
+  load_case("first_beat", id);
+  wait_idle("before pool_used_at_start");
+  setup_frame(id, POOL_BASE, HEAD_BLOCKS + 8, HDR_BASE, ATTRIBUTES);
+  start_frame();
+  wait_fabric_cycles(20);
+  expect_register(REG_BLOCKS, HEAD_BLOCKS + 8, "pool_used_at_start: BLOCKS after the refill");
+
+  start_prims(id, 20);
+  while (!stream_done) begin
+    read_register(REG_STATUS, status);
+    polls++;
+    if (status[STATUS_OVERFLOW])
+      fail($sformatf("pool_used_at_start: STATUS %h shows OVERFLOW while no append was dropped", status));
+  end
+  wait_prims();
+
+  write_register(REG_COMMAND, 32'h2);
+  do begin
+    read_register(REG_STATUS, status);
+    polls++;
+    if (status[STATUS_OVERFLOW])
+      fail($sformatf("pool_used_at_start: STATUS %h shows OVERFLOW in the flush", status));
+  end while (!status[STATUS_IDLE] && polls < 5000);
+  finish_frame(IRQ_DONE);
+  if (check_irq_status & IRQ_OVERFLOW)
+    fail($sformatf("pool_used_at_start: IRQ_STATUS %h at DONE shows OVERFLOW", check_irq_status));
+  expect_register(REG_DROPPED, 32'h0, "pool_used_at_start: DROPPED");
+  read_register(REG_STATUS, status);
+  if (status[STATUS_OVERFLOW])
+    fail($sformatf("pool_used_at_start: STATUS %h after DONE shows OVERFLOW", status));
+  read_register(REG_BLOCKS, value);
+  $display("pool_used_at_start: BLOCKS %0d of a %0d-block pool, DROPPED 0, OVERFLOW clear in %0d STATUS reads and at DONE",
+           value, HEAD_BLOCKS + 8, polls);
+endtask
+
+// First dropped append in mid-frame. Bin 0 fills its head block and its second block up to the
+// link with 29 entries, and the 30th needs a third block from the used-up pool. The interface
+// bounds the time from the drop to OVERFLOW at the registers, and the drop itself comes at most
+// FIRST_WRITE_LIMIT - 1 edges after the primitive is accepted.
+task automatic test_overflow_in_frame();
+  int id;
+  int polls = 0;
+  logic [31:0] status;
+  real edge_time;
+  real bound_ns = real'(FIRST_WRITE_LIMIT - 1) * period_ns + real'(OVERFLOW_FABRIC_CYCLES) * FABRIC_PERIOD_NS;
+  real last_clear = -1.0;
+  real first_set = -1.0;
+  load_case("first_beat", id);
+  wait_idle("before overflow_in_frame");
+  setup_frame(id, POOL_BASE, HEAD_BLOCKS + 8, HDR_BASE, ATTRIBUTES);
+  start_frame();
+  send_prims(id, 29);
+  wait_core_cycles(80);
+  read_register(REG_STATUS, status);
+  if (status[STATUS_OVERFLOW])
+    fail($sformatf("overflow_in_frame: STATUS %h shows OVERFLOW before any drop", status));
+
+  // Polls back to back from the moment the 30th primitive is offered
+  start_prims(id, 1);
+  while (first_set < 0.0 && polls < 200) begin
+    read_status_timed(status, edge_time);
+    polls++;
+    if (status[STATUS_OVERFLOW])
+      first_set = edge_time;
+    else
+      last_clear = edge_time;
+  end
+  wait_prims();
+  if (first_set < 0.0)
+    abort("overflow_in_frame: OVERFLOW never set after the drop");
+  if (last_clear - last_accept_time >= bound_ns)
+    fail($sformatf("overflow_in_frame: STATUS read at %0.3f ns shows no OVERFLOW, %0.3f ns after the dropped primitive (bound %0.3f ns)",
+                   last_clear, last_clear - last_accept_time, bound_ns));
+  $display("overflow_in_frame: OVERFLOW first read %0.1f fabric cycles after the dropped primitive was accepted (bound %0.1f)",
+           (first_set - last_accept_time) / FABRIC_PERIOD_NS, bound_ns / FABRIC_PERIOD_NS);
+
+  // More drops, and OVERFLOW set to the end of the frame and in the DONE snapshot
+  start_prims(id, 10);
+  while (!stream_done) begin
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_OVERFLOW])
+      fail($sformatf("overflow_in_frame: STATUS %h lost OVERFLOW in the frame", status));
+  end
+  wait_prims();
+  write_register(REG_COMMAND, 32'h2);
+  polls = 0;
+  do begin
+    read_register(REG_STATUS, status);
+    polls++;
+    if (!status[STATUS_OVERFLOW])
+      fail($sformatf("overflow_in_frame: STATUS %h lost OVERFLOW in the flush", status));
+  end while (!status[STATUS_IDLE] && polls < 5000);
+  finish_frame(IRQ_DONE | IRQ_OVERFLOW, 1'b1);
+  expect_register(REG_DROPPED, 32'd11, "overflow_in_frame: DROPPED");
+  read_register(REG_STATUS, status);
+  if (!status[STATUS_OVERFLOW])
+    fail($sformatf("overflow_in_frame: STATUS %h after DONE has no OVERFLOW", status));
+endtask
+
 // Off-screen, degenerate and extreme primitives on several grids
 task automatic test_geometry();
   string names [5] = '{"geom60x34", "geom61x32", "geom64x32", "geom13x64", "geom1x1"};
