@@ -194,8 +194,10 @@ endtask
 task automatic test_pool_used_at_start();
   int id;
   int polls = 0;
+  int overflow_reads = 0;
   logic [31:0] status;
   logic [31:0] value;
+  logic [31:0] dropped;
   load_case("first_beat", id);
   wait_idle("before pool_used_at_start");
   setup_frame(id, POOL_BASE, HEAD_BLOCKS + 8, HDR_BASE, ATTRIBUTES);
@@ -207,6 +209,7 @@ task automatic test_pool_used_at_start();
   while (!stream_done) begin
     read_register(REG_STATUS, status);
     polls++;
+    overflow_reads += int'(status[STATUS_OVERFLOW]);
     if (status[STATUS_OVERFLOW])
       fail($sformatf("pool_used_at_start: STATUS %h shows OVERFLOW while no append was dropped", status));
   end
@@ -216,6 +219,7 @@ task automatic test_pool_used_at_start();
   do begin
     read_register(REG_STATUS, status);
     polls++;
+    overflow_reads += int'(status[STATUS_OVERFLOW]);
     if (status[STATUS_OVERFLOW])
       fail($sformatf("pool_used_at_start: STATUS %h shows OVERFLOW in the flush", status));
   end while (!status[STATUS_IDLE] && polls < 5000);
@@ -227,8 +231,9 @@ task automatic test_pool_used_at_start();
   if (status[STATUS_OVERFLOW])
     fail($sformatf("pool_used_at_start: STATUS %h after DONE shows OVERFLOW", status));
   read_register(REG_BLOCKS, value);
-  $display("pool_used_at_start: BLOCKS %0d of a %0d-block pool, DROPPED 0, OVERFLOW clear in %0d STATUS reads and at DONE",
-           value, HEAD_BLOCKS + 8, polls);
+  read_register(REG_DROPPED, dropped);
+  $display("pool_used_at_start: BLOCKS %0d of a %0d-block pool, DROPPED %0d, OVERFLOW in %0d of %0d STATUS reads, IRQ_STATUS %h at DONE",
+           value, HEAD_BLOCKS + 8, dropped, overflow_reads, polls, check_irq_status);
 endtask
 
 // First dropped append in mid-frame. Bin 0 fills its head block and its second block up to the
@@ -374,6 +379,7 @@ task automatic test_macro_duty();
   longint unsigned frame_edges;
   longint unsigned budget;
   longint unsigned idle_edges;
+  longint unsigned running_edges;
   logic [31:0] appends;
   logic [31:0] dropped;
   load_case("small", id);
@@ -382,10 +388,10 @@ task automatic test_macro_duty();
   edges_start = macro_activity::bank_edges;
   start_frame();
   wait_core_cycles(200);
-  idle_edges = macro_activity::bank_edges - edges_start;
-  if (idle_edges != 0)
+  running_edges = macro_activity::bank_edges - edges_start;
+  if (running_edges != 0)
     fail($sformatf("macro_enable_duty: %0d bank macro clock edges in a running frame with no primitive",
-                   idle_edges));
+                   running_edges));
 
   send_prims(id, case_size[id]);
   flush_frame();
@@ -402,8 +408,8 @@ task automatic test_macro_duty();
   idle_edges = macro_activity::bank_edges - edges_start;
   if (idle_edges != 0)
     fail($sformatf("macro_enable_duty: %0d bank macro clock edges while the core is idle", idle_edges));
-  $display("macro_enable_duty: %0d bank macro clock edges in a frame of %0d appends (at most %0d), none while idle",
-           frame_edges, appends, budget);
+  $display("macro_enable_duty: %0d bank macro clock edges in a frame of %0d appends (at most %0d), %0d and %0d in 200 cycles running and idle with no primitive",
+           frame_edges, appends, budget, running_edges, idle_edges);
 endtask
 
 // Register file, refused commands and writes while a command is in flight

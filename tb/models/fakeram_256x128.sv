@@ -6,9 +6,7 @@ package macro_activity;
   longint unsigned bank_edges = 0;
 endpackage
 
-module fakeram_256x128
-  import macro_activity::*;
-(
+module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
   input  logic         we_in,
@@ -16,6 +14,8 @@ module fakeram_256x128
   input  logic         clk,
   input  logic         ce_in
 );
+
+  import macro_activity::*;
 
   logic [127:0] mem [256];
 
