@@ -60,10 +60,10 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
   margin of 5 ps has to cover the difference: in the trial on run `signoff_1_1b`'s routed database the estimate put
   37.3 ps on a flop output that extraction of that run's rerouted block put at 34.7 ps. Its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
-- One control mutant of 20 survives (95 %, limit 70 %): it holds `walk_read || walk_clear || read_issue` at 1 in
-  the bank macro's enable term, which changes no output and only costs power. A test that catches it has to check
-  the macro enable's duty, and the bench is locked in release 1.1, since the power figure is measured on its
-  workload; it is left for a later release.
+- In release 1.1 one control mutant of 20 survives (95 %, limit 70 %): it holds `walk_read || walk_clear ||
+  read_issue` at 1 in the bank macro's enable term, which changes no output and only costs power. From release 1.2
+  the bench checks the bank macros' clock duty in run `test=frames` and catches it, 20 of 20, with the workload run
+  unchanged (`runs/bench_macro_enable.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated in release 1.1 (specification,
   section Power).
 
