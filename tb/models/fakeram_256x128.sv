@@ -1,5 +1,11 @@
 // Behavioural model of the kit's 256 x 128 macro with a plain write
 
+// Clock edges of every instance. The testbench reads the count to check the macro enable's
+// duty, which no port shows.
+package macro_activity;
+  longint unsigned bank_edges = 0;
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -8,6 +14,8 @@ module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in
 );
+
+  import macro_activity::*;
 
   logic [127:0] mem [256];
 
@@ -23,5 +31,8 @@ module fakeram_256x128 (
       rd_out <= 'x;
     end
   end
+
+  always @(posedge clk)
+    bank_edges = bank_edges + 1;
 
 endmodule
