@@ -273,11 +273,11 @@ transfer returns the new value.
 ==========  ============  ======  ==========  ==========================================
 offset      name          access  reset       fields
 ==========  ============  ======  ==========  ==========================================
-0x00        ID            RO      0x42494E01  identification
+0x00        ID            RO      --          release and revision, section ID
 0x04        COMMAND       WO      --          [0] START, [1] FLUSH, reads 0
 0x08        STATUS        RO      0           state and flags, below
 0x0C        IRQ_STATUS    RW1C    0           [0] DONE, [1] REFUSED, [2] OVERFLOW,
-                                              [3] AXI_ERROR
+                                              [3] AXI_ERROR, [4] DROP (from release 1.3)
 0x10        IRQ_ENABLE    RW      0           same bits as IRQ_STATUS
 0x14        GRID          RW      none        [6:0] width W in tiles, [22:16] height H
                                               in tiles
@@ -297,6 +297,24 @@ offset      name          access  reset       fields
 Registers 0x14 to 0x2C are the set-up registers. They have no reset, keep
 their value through both resets, and read as written (unused bits 0). They
 must be written once after power-up before the first START.
+
+ID
+~~
+
+ID reads the characters "BIN" (0x42494E) in bits 31:8 and the revision in
+bits 7:0. Software can read the revision to learn which registers and bits
+the block has.
+
+==============  ========  ==========
+release         revision  ID reads
+==============  ========  ==========
+1.0 to 1.2      0x01      0x42494E01
+1.3             0x02      0x42494E02
+==============  ========  ==========
+
+From release 1.2 the revision byte comes from tie cells behind a wrapper that
+synthesis keeps, so that a change of metal alone can set it. Release 1.3 is
+such a change.
 
 STATUS
 ~~~~~~
@@ -374,6 +392,74 @@ set in the same cycle as the clear wins. ``irq`` is high while any bit is set
 in both IRQ_STATUS and IRQ_ENABLE, and follows them within one fabric cycle.
 A reset of either domain never sets an IRQ_STATUS bit by itself.
 
+Release 1.3: early overflow interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds IRQ_STATUS bit 4, DROP, so that software learns of a
+dropped append while the frame still runs instead of at DONE. IRQ_ENABLE
+bit 4 is its enable, and ``irq`` includes it like the other bits. DROP is
+cleared by writing 1 to it, and a set in the same cycle as the clear wins.
+Up to release 1.2 both bits read 0 and writes to them are ignored, so
+software checks the ID revision before it enables DROP.
+
+DROP follows STATUS.OVERFLOW, which a dropped append sets (section Pool
+exhaustion) and which an accepted START and a core reset clear. A pool that
+runs out of blocks sets neither of them by itself. The fabric domain keeps
+the OVERFLOW of the last snapshot that arrived. DROP is set when a snapshot shows OVERFLOW set and the snapshot
+before it showed it clear, and both arrived after the last fabric reset
+ended and after CORE_IN_RESET last fell. The first snapshot after a reset
+of either domain therefore only becomes the reference. It never sets DROP,
+even when it still shows the overflow of the last frame. Further drops in
+the same frame keep OVERFLOW set and do not set DROP again.
+
+DROP is set at the fabric edge after the snapshot arrives, the edge at which
+DONE would be set, so at most 17 fabric cycles after the core sets OVERFLOW
+(the 16 cycles of section STATUS and one edge). Snapshots are taken in the
+core 15 to 20 core cycles apart at the nominal clocks.
+
+Every frame that drops an append sets DROP, unless the first snapshot after
+a fabric reset already shows its first drop, or a core reset follows that
+drop within 17 fabric cycles (section Resets). The first append to a bin
+goes to its head block, and a bin needs a new block only at its fifteenth
+append, so the earliest drop of a frame is the fifteenth append to one bin.
+For example, take POOL_BLOCKS = 2048, so that the pool is used up at START,
+and fifteen primitives on tile (0, 0) accepted in consecutive cycles from the
+first cycle in which ``prim_ready`` is high. The fifteenth append is dropped,
+and the core sets OVERFLOW 14 core cycles after the fifteenth primitive is
+accepted, which is 32 core cycles after the core takes START. At least one
+snapshot between START and the first drop therefore shows OVERFLOW clear,
+also when the frame before overflowed.
+
+=================================  ===============================================================
+case (from release 1.3)            outcome
+=================================  ===============================================================
+frame with no drop                 DROP is not set. DONE is set without OVERFLOW.
+pool used up with no drop          DROP is not set, because OVERFLOW stays clear. For example,
+                                   the frame above with fourteen primitives instead of fifteen
+                                   ends with BLOCKS at 2048 and no drop.
+first drop of a frame              DROP is set within 17 fabric cycles of OVERFLOW, while STATUS
+                                   still shows RUNNING or FLUSHING. In the example above that is
+                                   within 14 core cycles and 17 fabric cycles of the fifteenth
+                                   primitive's acceptance. It is never set before the fifteenth
+                                   primitive is accepted.
+drop at a frame's first append     Cannot happen, as shown above. The earliest drop sets DROP.
+last drop and DONE                 Cannot fall in one snapshot. From the last drop to DONE the
+                                   flush walk alone takes at least 512 core cycles, so DROP is set
+                                   long before DONE. At DONE, DONE and OVERFLOW are set and DROP
+                                   keeps its value. DROP depends on OVERFLOW only, so a rise of
+                                   OVERFLOW and a DONE in one snapshot would set DROP, OVERFLOW
+                                   and DONE at the same edge.
+W1C of DROP in the cycle it sets   DROP stays set.
+W1C of DROP later in the frame     DROP stays clear for the rest of the frame, because OVERFLOW
+                                   does not rise again.
+two frames in a row, both drop     DROP is set again at the second frame's first drop if software
+                                   cleared it before that drop's snapshot arrived. If it did not,
+                                   DROP stays set from the first frame, and only the second
+                                   frame's DROPPED and OVERFLOW tell the two drops apart. To see
+                                   every frame's drop, software clears DROP before it writes START.
+IRQ_ENABLE[4] set while DROP set   ``irq`` rises within one fabric cycle of the write.
+=================================  ===============================================================
+
 Resets
 ------
 
@@ -420,6 +506,55 @@ Ports during and just after a reset:
   response. During core reset the registers are served, and only COMMAND
   gets ERROR. A START written just after a core reset ends is refused while
   the clear walk runs, so software waits for STATUS.IDLE.
+
+DROP through resets and test mode (from release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset leaves IRQ_STATUS and IRQ_ENABLE as they are, DROP included,
+and a fabric reset clears both. The first snapshot after a core reset always
+shows OVERFLOW clear, because the reset clears it and no frame runs until
+after the clear walk, so every frame after a core reset sets DROP at its
+first drop. After a fabric reset the first snapshot is taken within two
+fabric cycles and three core cycles of the rise of ``fabric_rst_n``
+(8.3 ns at the nominal clocks). A drop whose OVERFLOW is set in the core
+before that snapshot is taken does not set DROP, and a later one does. The
+minimum reset lengths above also cover DROP, because a core reset of 10 ns
+always shows as CORE_IN_RESET in the fabric domain.
+
+======================  =============================  ==================================================
+reset or mode           when                           DROP afterwards
+======================  =============================  ==================================================
+``core_rst_n`` alone    before the frame's first drop  Keeps its value. The frame is lost and sets
+                                                       nothing. The next frame's first drop sets DROP.
+``core_rst_n`` alone    after the frame's first drop   Stays set, and ``irq`` stays high if enabled,
+                                                       although the frame is lost and no DONE follows.
+                                                       A drop whose OVERFLOW was set within 17 fabric
+                                                       cycles before ``core_rst_n`` falls may set DROP
+                                                       or not, and both are correct.
+``core_rst_n`` alone    after DONE of a frame that     Keeps its value. OVERFLOW falls to 0 with the
+                        overflowed                     reset, which sets nothing.
+``core_rst_n`` alone    during the clear walk          Keeps its value. OVERFLOW stays clear.
+``fabric_rst_n`` alone  before the frame's first drop  Cleared, with IRQ_ENABLE. The frame's first
+                                                       drop sets DROP if its OVERFLOW is set more than
+                                                       8.3 ns after ``fabric_rst_n`` rises, as above.
+``fabric_rst_n`` alone  after the frame's first drop   Cleared, with IRQ_ENABLE, and not set again in
+                                                       this frame, because the first snapshot already
+                                                       shows OVERFLOW set. At DONE, DONE and OVERFLOW
+                                                       are set without DROP.
+``fabric_rst_n`` alone  after DONE of a frame that     Cleared, with IRQ_ENABLE. The first snapshot
+                        overflowed                     shows OVERFLOW set and becomes the reference, so
+                                                       DROP stays clear until a later frame drops.
+``fabric_rst_n`` alone  during the clear walk          Cleared, with IRQ_ENABLE. OVERFLOW stays clear.
+both                    any of the points above        Cleared, with IRQ_ENABLE. OVERFLOW is cleared in
+                                                       the core, and the next frame's first drop sets
+                                                       DROP, whichever reset ends last.
+scan shift              ``scan_en`` = 1,               Like every flop of chain 15, DROP, its enable
+                        ``test_mode`` = 1              and the kept OVERFLOW take the shifted values,
+                                                       so IRQ_STATUS and ``irq`` have no meaning in
+                                                       test mode. A reset of both domains after test
+                                                       mode clears DROP and its enable, and DROP then
+                                                       follows the rule above.
+======================  =============================  ==================================================
 
 Requests that meet
 ------------------

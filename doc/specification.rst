@@ -906,3 +906,66 @@ beside the driver of a 160 um net and left 148 um of wire behind it, whose
 loads saw 331 ps of slew at FF, over the 320 ps limit. We therefore repair
 the ECO's new and changed nets a second time with an 80 um length limit,
 with every other net held untouched so that the limit reaches only them.
+
+Release 1.3: early overflow interrupt
+-------------------------------------
+
+Release 1.3 changes the function in one place. IRQ_STATUS gains bit 4
+(DROP), which is set at the first dropped append of a frame, so that
+software hears of a drop before the frame completes. IRQ_ENABLE bit 4 is its
+enable, ``irq`` includes it, and the ID revision goes from 0x01 to 0x02. The
+trigger is STATUS.OVERFLOW, which only a dropped append sets and which every
+status snapshot already carries into the fabric domain, so the change lives
+in ``ahb_regs`` alone and the core, the crossings and the ports stay as they
+are. DROP is set only on a rise of OVERFLOW between two snapshots that both
+arrived after the last reset of either domain, so that neither a reset nor a
+first snapshot that still shows the last frame's overflow sets it. The tile
+binner interface gives the timing and the outcome of every reset and of test
+mode (sections Interrupt and Resets).
+
+We make the change as a metal-only ECO on the routed database of release
+1.2. Release 1.2 carries spare groups in its base layers, each with four
+NAND2x1, two NOR2x1, two INVx2, one AOI22x1, one OAI22x1, one XOR2x1, one
+BUFx4 and two scan flops, and four of them stand in the AHB register region.
+The RTL, bench and scripts of release 1.2 stay as released, and the RTL and
+test changes of release 1.3 are a patch applied to a copy. The ECO takes the
+logic that differs at each changed compare point (the three new flops,
+``irq``, ``ahb_rdata[4]`` and the revision bits of ID), resynthesizes it with
+only the spare cell types allowed, and maps it onto the nearest free spares.
+No cell is added, removed, moved or resized, so only metal and via layers
+change. The revision bits need no gate, since each of bits 1:0 is moved from
+one tie cell to the other. The new flops take ``fabric_clk`` from a leaf of
+the register block's ungated clock and join chain 15, which grows by three
+flops and therefore reverses its polarity.
+
+The three flops hold DROP, its enable and the OVERFLOW of the last snapshot.
+The estimate below maps the logic by hand. It uses the scan flop's inverted
+output (QN), which is the only one it has, and the nets that release 1.2
+already has for bits 0 to 3: the write strobes and read selects of
+IRQ_STATUS and IRQ_ENABLE, the snapshot's valid and OVERFLOW bits, the flag
+that a snapshot has arrived since the last reset, and the old ``irq`` and
+``ahb_rdata[4]``.
+
+=======================  =====  =====  ====  ===  =====  =====  =====
+function                 flops  NAND2  NOR2  INV  AOI22  OAI22  gates
+=======================  =====  =====  ====  ===  =====  =====  =====
+rise of OVERFLOW                2      1                        3
+DROP, set and clear      1      1      1     1    1             4
+IRQ_ENABLE bit 4         1             1     2    1             4
+last snapshot OVERFLOW   1             1     2           1      4
+``irq``                                2     1                  3
+``ahb_rdata[4]``                       2     1    1             4
+ID revision                                                     0
+total                    3      3      8     7    3      1      22
+=======================  =====  =====  ====  ===  =====  =====  =====
+
+The four groups in the AHB region hold 8 flops, 16 NAND2, 8 NOR2, 8 INV,
+4 AOI22 and 4 OAI22, so the change fits there, with NOR2 and INV nearly used
+up and no XOR2 needed. Should a write strobe or read select not survive as a
+net of its own in the netlist of release 1.2, rebuilding it from the
+address-phase flops takes about ten more NAND2, NOR2 and INV, which come from
+the nearest groups of the south band. The BUFx4 spares are kept for timing
+and slew repair on the new nets, above all ``irq`` and ``ahb_rdata[4]``,
+which end at ports on the south edge that leave 1,060 ps of the fabric cycle
+to the outside. The count is an estimate, and the ECO's own resynthesis
+gives the final one.
