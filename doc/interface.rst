@@ -361,10 +361,23 @@ command     carried out when                       effect
 START       IDLE and the grid is legal             copy the set-up registers, clear the counters,
                                                    OVERFLOW and AXI_ERROR, refill the spare
                                                    blocks, then raise ``prim_ready``
-FLUSH       RUNNING                                stop accepting primitives, drain, walk the
+FLUSH       RUNNING, after the refill              stop accepting primitives, drain, walk the
                                                    banks, write every header and partial beat,
                                                    wait for every response, then DONE
 ==========  =====================================  ============================================
+
+The refill gives each bank's spare register one block, lowest bank first and
+one a cycle, and it ends when all eight hold a block or the allocator is
+exhausted. It therefore fills n = min(8, POOL_BLOCKS - 2048) spares, and
+``prim_ready`` rises 3 + n core cycles after the core takes START, so the
+first primitive can be accepted at edge 4 + n. With POOL_BLOCKS = 2048 no
+spare is filled, the first primitive can be accepted at edge 4, and every
+append that needs a new block is dropped. A FLUSH cannot reach the core
+during the refill, because COMMAND_BUSY of the START clears only when its
+handshake is idle again, and a FLUSH written then arrives at the earliest 15
+core cycles after the core took START, later than the end of the longest
+refill at edge 10. The core would refuse a FLUSH that arrived during the
+refill.
 
 A grid is legal when W and H are each 1 to 64 and ceil(H / 2) x ceil(W / 4)
 is at most 256. A refused command is acknowledged and does nothing else,
@@ -405,38 +418,64 @@ software checks the ID revision before it enables DROP.
 DROP follows STATUS.OVERFLOW, which a dropped append sets (section Pool
 exhaustion) and which an accepted START and a core reset clear. A pool that
 runs out of blocks sets neither of them by itself. The fabric domain keeps
-the OVERFLOW of the last snapshot that arrived. DROP is set when a snapshot shows OVERFLOW set and the snapshot
-before it showed it clear, and both arrived after the last fabric reset
-ended and after CORE_IN_RESET last fell. The first snapshot after a reset
-of either domain therefore only becomes the reference. It never sets DROP,
-even when it still shows the overflow of the last frame. Further drops in
-the same frame keep OVERFLOW set and do not set DROP again.
+the OVERFLOW of the last snapshot that arrived, and DROP follows these rules:
+
+- A snapshot becomes the reference when it arrives after the fabric reset
+  has ended and while CORE_IN_RESET is clear. A fabric reset forgets the
+  reference, and so does every fabric cycle in which CORE_IN_RESET is set.
+- DROP is set at the fabric edge at which a snapshot arrives that shows
+  OVERFLOW set while the reference shows it clear. That snapshot then becomes
+  the reference.
+- A snapshot can still arrive in the first fabric cycle in which
+  CORE_IN_RESET is set. It was taken before the core reset and is judged like
+  any other. Snapshots that arrive later while CORE_IN_RESET is set change
+  nothing and never become the reference.
+
+The first snapshot after a reset of either domain therefore only becomes the
+reference. It never sets DROP, even when it still shows the overflow of the
+last frame. Further drops in the same frame keep OVERFLOW set and do not set
+DROP again.
 
 DROP is set at the fabric edge after the snapshot arrives, the edge at which
 DONE would be set, so at most 17 fabric cycles after the core sets OVERFLOW
 (the 16 cycles of section STATUS and one edge). Snapshots are taken in the
 core 15 to 20 core cycles apart at the nominal clocks.
 
-Every frame that drops an append sets DROP, unless the first snapshot after
-a fabric reset already shows its first drop, or a core reset follows that
-drop within 17 fabric cycles (section Resets). The first append to a bin
-goes to its head block, and a bin needs a new block only at its fifteenth
-append, so the earliest drop of a frame is the fifteenth append to one bin.
-For example, take POOL_BLOCKS = 2048, so that the pool is used up at START,
-and fifteen primitives on tile (0, 0) accepted in consecutive cycles from the
-first cycle in which ``prim_ready`` is high. The fifteenth append is dropped,
-and the core sets OVERFLOW 14 core cycles after the fifteenth primitive is
-accepted, which is 32 core cycles after the core takes START. At least one
-snapshot between START and the first drop therefore shows OVERFLOW clear,
-also when the frame before overflowed.
+The first drop of every frame sets DROP at the edge at which its snapshot
+arrives, unless the first snapshot after a fabric reset already shows that
+drop, or a core reset follows the drop within 17 fabric cycles (section
+Resets). If DROP is already set, it stays set, and the frame's drop then
+shows only in its own DROPPED and OVERFLOW.
+
+The first append to a bin goes to its head block, and a bin needs a new block
+only at its fifteenth append, so the earliest drop of a frame is the
+fifteenth append to one bin. The first primitive is accepted at the earliest
+4 core cycles after the core takes START (section Commands), the fifteenth
+14 cycles later, and the bank decides an append to a word that it holds in
+cycle 11 at the earliest (tile binner specification, section Data path). A
+drop is registered at the end of the cycle in which it is decided, and the
+register sets OVERFLOW at the next edge, so OVERFLOW is set at the earliest
+13 cycles after the primitive's acceptance and 31 core cycles after START.
+That is more than the 20 cycles between snapshots, so at least one snapshot
+between START and the first drop shows OVERFLOW clear, also when the frame
+before overflowed.
+
+For example, take POOL_BLOCKS = 2048, so that no spare is filled, and
+fifteen primitives on tile (0, 0) accepted in consecutive cycles from edge 4.
+Each append of this stream is decided in cycle 12 after its primitive's
+acceptance, one cycle behind the bound, because the bin's first append needs
+a read. The fifteenth append is dropped, and the core sets OVERFLOW 14 core
+cycles after the fifteenth primitive is accepted, 32 core cycles after it
+takes START.
 
 =================================  ===============================================================
 case (from release 1.3)            outcome
 =================================  ===============================================================
-frame with no drop                 DROP is not set. DONE is set without OVERFLOW.
-pool used up with no drop          DROP is not set, because OVERFLOW stays clear. For example,
-                                   the frame above with fourteen primitives instead of fifteen
-                                   ends with BLOCKS at 2048 and no drop.
+frame with no drop                 The frame does not set DROP, which keeps its value. DONE is set
+                                   without OVERFLOW.
+pool used up with no drop          The frame does not set DROP, because OVERFLOW stays clear. For
+                                   example, the frame above with fourteen primitives instead of
+                                   fifteen ends with BLOCKS at 2048 and no drop.
 first drop of a frame              DROP is set within 17 fabric cycles of OVERFLOW, while STATUS
                                    still shows RUNNING or FLUSHING. In the example above that is
                                    within 14 core cycles and 17 fabric cycles of the fifteenth
@@ -455,8 +494,10 @@ W1C of DROP later in the frame     DROP stays clear for the rest of the frame, b
 two frames in a row, both drop     DROP is set again at the second frame's first drop if software
                                    cleared it before that drop's snapshot arrived. If it did not,
                                    DROP stays set from the first frame, and only the second
-                                   frame's DROPPED and OVERFLOW tell the two drops apart. To see
-                                   every frame's drop, software clears DROP before it writes START.
+                                   frame's DROPPED and OVERFLOW tell the two drops apart. A clear
+                                   after the second frame's first drop has arrived leaves DROP
+                                   clear for the rest of that frame. To see every frame's drop,
+                                   software clears DROP before it writes START.
 IRQ_ENABLE[4] set while DROP set   ``irq`` rises within one fabric cycle of the write.
 =================================  ===============================================================
 
@@ -513,20 +554,25 @@ DROP through resets and test mode (from release 1.3)
 A core reset leaves IRQ_STATUS and IRQ_ENABLE as they are, DROP included,
 and a fabric reset clears both. The first snapshot after a core reset always
 shows OVERFLOW clear, because the reset clears it and no frame runs until
-after the clear walk, so every frame after a core reset sets DROP at its
-first drop. After a fabric reset the first snapshot is taken within two
-fabric cycles and three core cycles of the rise of ``fabric_rst_n``
-(8.3 ns at the nominal clocks). A drop whose OVERFLOW is set in the core
-before that snapshot is taken does not set DROP, and a later one does. The
-minimum reset lengths above also cover DROP, because a core reset of 10 ns
-always shows as CORE_IN_RESET in the fabric domain.
+after the clear walk, so the frame before a core reset never keeps a later
+frame from setting DROP. After a fabric reset the first snapshot is taken
+in the core between one fabric cycle and two core cycles (4.70 ns) and two
+fabric cycles and three core cycles (8.23 ns) after ``fabric_rst_n`` rises,
+at the nominal clocks. That snapshot shows any OVERFLOW set before it is
+taken, and becomes the reference. A frame's first drop therefore sets DROP
+when its OVERFLOW is set more than 8.23 ns after the rise, never when it is
+set less than 4.70 ns after the rise or before it, and may set DROP or not
+in between, both being correct. The minimum reset lengths above also cover
+DROP, because a core reset of 10 ns always shows as CORE_IN_RESET in the
+fabric domain.
 
 ======================  =============================  ==================================================
 reset or mode           when                           DROP afterwards
 ======================  =============================  ==================================================
 ``core_rst_n`` alone    before the frame's first drop  Keeps its value. The frame is lost and sets
                                                        nothing. The next frame's first drop sets DROP.
-``core_rst_n`` alone    after the frame's first drop   Stays set, and ``irq`` stays high if enabled,
+``core_rst_n`` alone    after the frame's first drop   Keeps its value, so it stays set unless software
+                                                       cleared it after the drop, and ``irq`` follows,
                                                        although the frame is lost and no DONE follows.
                                                        A drop whose OVERFLOW was set within 17 fabric
                                                        cycles before ``core_rst_n`` falls may set DROP
@@ -536,11 +582,14 @@ reset or mode           when                           DROP afterwards
 ``core_rst_n`` alone    during the clear walk          Keeps its value. OVERFLOW stays clear.
 ``fabric_rst_n`` alone  before the frame's first drop  Cleared, with IRQ_ENABLE. The frame's first
                                                        drop sets DROP if its OVERFLOW is set more than
-                                                       8.3 ns after ``fabric_rst_n`` rises, as above.
+                                                       8.23 ns after ``fabric_rst_n`` rises, as above.
 ``fabric_rst_n`` alone  after the frame's first drop   Cleared, with IRQ_ENABLE, and not set again in
                                                        this frame, because the first snapshot already
-                                                       shows OVERFLOW set. At DONE, DONE and OVERFLOW
-                                                       are set without DROP.
+                                                       shows OVERFLOW set. If the frame completes after
+                                                       that snapshot, DONE and OVERFLOW are set without
+                                                       DROP. If it completes before, during the reset
+                                                       or just after it, none of DONE, OVERFLOW and
+                                                       DROP is set (section Resets).
 ``fabric_rst_n`` alone  after DONE of a frame that     Cleared, with IRQ_ENABLE. The first snapshot
                         overflowed                     shows OVERFLOW set and becomes the reference, so
                                                        DROP stays clear until a later frame drops.

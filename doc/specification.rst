@@ -199,8 +199,8 @@ grid, pool and header registers and then START.
 
 On START the core copies the set-up registers into its own flops, invalidates
 the bank tail registers, empties the eight spare-block registers, sets the
-bump pointer to 2048 and refills the spares, one a cycle. It then raises
-``prim_ready``. No primitive is accepted from reset until the first START, nor
+bump pointer to 2048 and refills the spares, one a cycle, until every spare
+holds a block or the allocator is exhausted. It then raises ``prim_ready``. No primitive is accepted from reset until the first START, nor
 between a frame's flush and the next START.
 
 While the frame runs, primitives are binned and full beats are written.
@@ -219,8 +219,9 @@ Commands
 
 Every command is acknowledged when it reaches the core. START is carried out
 only when the core is idle and the grid is legal. FLUSH is carried out while a
-frame runs, and also during the refill that starts it, in which case the drain
-begins as soon as the spares are full. Any other command is refused. It is
+frame runs, once its refill has ended. A FLUSH cannot reach the core during
+the refill (binner interface, section Commands), and the core would refuse
+it there. Any other command is refused. It is
 acknowledged, does nothing, and sets the refused bit in the interrupt status.
 We refuse rather than hold it, so a START written during a frame never blocks
 the FLUSH behind it.
@@ -917,11 +918,11 @@ enable, ``irq`` includes it, and the ID revision goes from 0x01 to 0x02. The
 trigger is STATUS.OVERFLOW, which only a dropped append sets and which every
 status snapshot already carries into the fabric domain, so the change lives
 in ``ahb_regs`` alone and the core, the crossings and the ports stay as they
-are. DROP is set only on a rise of OVERFLOW between two snapshots that both
-arrived after the last reset of either domain, so that neither a reset nor a
-first snapshot that still shows the last frame's overflow sets it. The tile
-binner interface gives the timing and the outcome of every reset and of test
-mode (sections Interrupt and Resets).
+are. DROP is set only on a rise of OVERFLOW from one snapshot to the next,
+under the rule that the tile binner interface states in section Interrupt,
+so that neither a reset nor a first snapshot that still shows the last
+frame's overflow sets it. The interface also gives the timing and the
+outcome of every reset and of test mode (sections Interrupt and Resets).
 
 We make the change as a metal-only ECO on the routed database of release
 1.2. Release 1.2 carries spare groups in its base layers, each with four
@@ -960,11 +961,13 @@ total                    3      3      8     7    3      1      22
 =======================  =====  =====  ====  ===  =====  =====  =====
 
 The four groups in the AHB region hold 8 flops, 16 NAND2, 8 NOR2, 8 INV,
-4 AOI22 and 4 OAI22, so the change fits there, with NOR2 and INV nearly used
-up and no XOR2 needed. Should a write strobe or read select not survive as a
-net of its own in the netlist of release 1.2, rebuilding it from the
-address-phase flops takes about ten more NAND2, NOR2 and INV, which come from
-the nearest groups of the south band. The BUFx4 spares are kept for timing
+4 AOI22 and 4 OAI22, so the change fits there with no XOR2, but it takes all
+eight NOR2 and seven of the eight INV. The ECO takes the nearest free spare
+of each type, so any NOR2 or INV beyond the estimate comes from the nearest
+groups of the south band. So do the gates for a write strobe or read select
+that does not survive as a net of its own in the netlist of release 1.2,
+about ten more NAND2, NOR2 and INV to rebuild it from the address-phase
+flops. The BUFx4 spares are kept for timing
 and slew repair on the new nets, above all ``irq`` and ``ahb_rdata[4]``,
 which end at ports on the south edge that leave 1,060 ps of the fabric cycle
 to the outside. The count is an estimate, and the ECO's own resynthesis
