@@ -45,7 +45,8 @@ power. The 64.19 mW includes the specification's fixed 26 mW for the macros (3 m
 
 ## Open items
 
-Release 1.0 (commit 8e27d5a, tag `v1.0`) gave SIGNOFF PASS in run `signoff_1_0b` and stays buildable from its tag.
+Release 1.0 (commit 8e27d5a) gave SIGNOFF PASS in run `signoff_1_0b` and stays buildable from its commit. The releases
+are listed by commit and run in `runs/releases.rst`.
 Release 1.1 (commit 0bcc547) gave SIGNOFF PASS in run `signoff_1_1c`. Neither is signed off against every target,
 because of the C miss below, so `make layout-checks` fails and `make signoff` ends with make's error status.
 
@@ -73,7 +74,10 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
 `build/`. `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC, and `make handoff-check` reads them back.
 `make layout-checks` runs our own checks, `make layout-faults` each on a damaged copy, and `make images` the
 pictures. `make signoff` does all of this from a clean checkout, with the `signoff` command. Tools use 4 threads
-unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8.
+unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint` records
+the routed base (every instance's place and the GDS layers below M1) in `build/binner/base_fingerprint`, and
+`make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a released base's fingerprint
+(`runs/fingerprint_check.rst`).
 
 ## Memory
 
