@@ -106,6 +106,9 @@ include flow/late.mk
 # Global placement alone, for the landing checks
 include flow/ci.mk
 
+# Release 1.3 sources, patched into a copy
+include flow/eco.mk
+
 # Sign-off: the command beside the project's own layout checks and the read-back of the hand-off views
 # Both parts always run, so that every miss is reported, and the target fails if either fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
