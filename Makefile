@@ -106,6 +106,9 @@ include flow/late.mk
 # Global placement alone, for the landing checks
 include flow/ci.mk
 
+# Release 1.3's metal-only ECO on the release 1.2 base
+include flow/metal_eco.mk
+
 # Release 1.3 sources, patched into a copy
 include flow/eco.mk
 
