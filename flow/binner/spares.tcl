@@ -8,6 +8,16 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Supply nets
+# The gates are dont_touch, which global_connect then leaves alone, so every spare gets its supply pins here.
+set supply_power VDD
+set supply_ground VSS
+foreach name [list $supply_power $supply_ground] {
+  if {[$block findNet $name] eq "NULL"} {
+    fail "spares: no supply net $name"
+  }
+}
+
 # Group contents
 set spare_gates {
   NAND2x1_ASAP7_75t_L 4
@@ -140,6 +150,14 @@ proc spare_group {name x y} {
       $inst setLocation [dbu $cursor] [dbu [expr {$y + $offset}]]
       $inst setPlacementStatus PLACED
       set cursor [expr {$cursor + [um [[$inst getMaster] getWidth]]}]
+    }
+  }
+  foreach inst [concat $gates $flops] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        $iterm connect [$block findNet [expr {$type eq "POWER" ? $::supply_power : $::supply_ground}]]
+      }
     }
   }
   foreach inst $gates {
