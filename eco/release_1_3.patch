@@ -132,7 +132,7 @@
    run_frame(small_id, case_size[small_id]);
 --- a/tb/drop_tests.svh
 +++ b/tb/drop_tests.svh
-@@ -0,0 +1,499 @@
+@@ -0,0 +1,511 @@
 +// Release 1.3 runs of the early overflow interrupt (IRQ_STATUS.DROP), included in binner_tb
 +
 +localparam logic [31:0] IRQ_DROP = 32'h10;
@@ -287,7 +287,8 @@
 +  expect_register(REG_DROPPED, 32'd7, "first drop: DROPPED");
 +endtask
 +
-+// Drop by the last primitive, with FLUSH at once: DROP comes before DONE
++// Drop by the last primitive, with FLUSH at once: DROP comes before DONE. The L2 also answers some
++// writes with an error, so that all four bits that a frame can set are set together.
 +task automatic test_drop_last();
 +  int id;
 +  int polls = 0;
@@ -297,6 +298,7 @@
 +  wait_idle("last drop");
 +  write_register(REG_IRQ_STATUS, IRQ_ALL);
 +  write_register(REG_IRQ_ENABLE, 32'h0);
++  l2.error_interval = 37;
 +  drop_frame_start(id, HEAD_BLOCKS, DROP_PRIMITIVE);
 +  write_register(REG_COMMAND, 32'h2);
 +  do begin
@@ -309,10 +311,18 @@
 +  end while (!value[0]);
 +  if (!drop_before_done)
 +    fail($sformatf("last drop: DROP not seen before DONE (IRQ_STATUS %h at DONE)", value));
-+  if ((value & (IRQ_DONE | IRQ_OVERFLOW | IRQ_DROP)) != (IRQ_DONE | IRQ_OVERFLOW | IRQ_DROP))
++  if (value != (IRQ_DONE | IRQ_OVERFLOW | IRQ_AXI_ERROR | IRQ_DROP))
 +    fail($sformatf("last drop: IRQ_STATUS %h at DONE", value));
 +  if (irq !== 1'b0)
 +    fail("last drop: irq high with nothing enabled");
++
++  // Each bit alone raises irq when it is set and enabled
++  for (int i = 0; i < 5; i++) begin
++    write_register(REG_IRQ_ENABLE, 32'h1 << i);
++    wait_fabric_cycles(1);
++    if (irq !== value[i])
++      fail($sformatf("last drop: irq %b with IRQ_STATUS %h and only bit %0d enabled", irq, value, i));
++  end
 +
 +  // Enable while set, then clear
 +  write_register(REG_IRQ_ENABLE, IRQ_DROP);
@@ -328,7 +338,9 @@
 +  wait_fabric_cycles(1);
 +  if (irq !== 1'b0)
 +    fail("last drop: irq high after DROP was cleared");
-+  finish_frame(IRQ_DONE | IRQ_OVERFLOW, 1'b1);
++  expect_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_OVERFLOW | IRQ_AXI_ERROR, "last drop: IRQ_STATUS after DROP was cleared");
++  finish_frame(IRQ_DONE | IRQ_OVERFLOW | IRQ_AXI_ERROR, 1'b1);
++  restore_l2();
 +endtask
 +
 +// Frames in a row, with and without drops, DROP cleared or left set
