@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. Items
 DR-1 to DR-15 come from the first review and R2-1 to R2-6 from a second
 review of the revised plan. R11-1 to R11-5 come from the review of the
 release 1.1 plan (power and area recovery), which one reviewer worked
-through with only the requirements and that plan. Every fix below is in the tile binner
+through with only the requirements and that plan. R13-1 to R13-7, in their own
+section below, come from the review of the release 1.3 specification. Every fix below is in the tile binner
 specification. Bench runs are ``test=NAME`` runs of ``tb/binner_tb.sv``. Results name
 the run that gave them.
 
@@ -176,3 +177,71 @@ the run that gave them.
      - Each such gate is listed in the specification with its enable and reset term and reviewed before its RTL, or left to a later release.
      - a row in this table for each such gate, with the bench run that tests it
      - no register group is regated in release 1.1; the groups and their bound of 4.16 mW are left for a later release (specification, section Power)
+
+Release 1.3 change review
+-------------------------
+
+The early overflow interrupt of release 1.3 (IRQ_STATUS.DROP) was specified in
+the tile binner interface and specification before its RTL, and reviewed by one
+reviewer who saw only the requirements and those two documents and who worked
+every reset and mode change through them. The review found no serious fault. It
+confirmed the main rule, that DROP is set only on a rise of OVERFLOW between two
+snapshots that arrived after the last reset, so that no reset sets DROP by
+itself and no port or crossing is added. Its seven findings are below, with the
+fix now in the interface and specification. The tests are tasks of
+``tb/drop_tests.svh``, which the release 1.3 patch adds to the bench, and they
+run after the release 1.2 run of the named ``test=NAME`` in the patched copy
+(``make eco-rtl``, configuration ``signoff/binner_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 12 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R13-1
+     - With POOL_BLOCKS = 2048, the pool of both release 1.3 examples, no spare register can be filled, and neither document said when the refill ends, so ``prim_ready`` read literally never rose and a FLUSH taken during the refill never drained. POOL_BLOCKS of 2049 to 2055 left the same gap, and the example's 32 cycles needed a first acceptance 4 cycles after START that no stated figure gave.
+     - moderate
+     - The refill ends when every spare holds a block or the allocator is exhausted, and ``prim_ready`` rises 3 + n core cycles after START for n spares filled (interface, section Commands). The specification's FLUSH during the refill is withdrawn, because the core refuses it there, and a FLUSH cannot arrive then: the START's handshake makes it wait at least 15 core cycles, and the longest refill ends after 10.
+     - ``test_drop_pool_used``, ``test_drop_first`` (run ``test=exhaustion``), both frames on a pool of 2048 blocks
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-2
+     - The interface gave OVERFLOW 14 core cycles after the fifteenth primitive and 32 after START as exact figures, while the specification's held word written in cycle 11 gave about 26 cycles from START.
+     - minor
+     - Fixed in part. Both figures are the RTL's for the example (each append of that stream is decided in cycle 12, one behind a held word because the bin's first append needs a read), and the count of 26 leaves out the four cycles from START to the first acceptance and the drop register before OVERFLOW, so they stay as the example's. The interface now derives the bound that matters from stated figures, at least 31 core cycles from START to OVERFLOW against at most 20 between snapshots.
+     - ``test_drop_first`` (run ``test=exhaustion``): ``irq`` rises after the fifteenth primitive and within 14 core and 18 fabric cycles of it
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-3
+     - A frame whose first drop has set DROP completes while ``fabric_rst_n`` is held for 2 us. The first snapshot after the release shows IDLE with OVERFLOW set, so DONE, OVERFLOW and DROP are never set, where the release 1.3 reset row said that DONE and OVERFLOW are set without DROP.
+     - moderate
+     - The row is conditional: a frame that completes after the first snapshot following the reset sets DONE and OVERFLOW without DROP, and one that completes before sets none of the three.
+     - ``test_drop_reset_fabric`` (run ``test=reset_fabric``), with a 10 ns reset after the first drop and a 2 us reset across DONE
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-4
+     - Outcomes were stated as absolute values where they depend on DROP's earlier value. After a clear and then a core reset DROP reads 0, where the row said it stays set. A frame with no drop after an uncleared drop reads DROP = 1, where the row said it is not set. A clear after the second frame's drop leaves DROP clear, which the two-frame row did not allow, and "every frame after a core reset sets DROP" ignored the reset exceptions.
+     - minor
+     - Rows now say that DROP keeps its value or that the frame does not set it, the two-frame row gives the late clear, and the core reset sentence says only that the frame before a core reset never keeps a later frame from setting DROP.
+     - ``test_drop_frames`` (run ``test=exhaustion``), ``test_drop_reset_core`` (run ``test=reset_core``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-5
+     - A drop 6 ns after ``fabric_rst_n`` rises had no stated outcome. The first snapshot was said to be taken within 8.3 ns of the rise (8.232 ns computed) with no lower bound, so it could be taken at 5 ns and set DROP, or at 8 ns and become the reference.
+     - minor
+     - The first snapshot is taken between 4.70 ns and 8.23 ns after the rise. A drop whose OVERFLOW is set before 4.70 ns, or before the rise, never sets DROP, one after 8.23 ns always does, and in between either outcome is correct.
+     - ``test_drop_reset_fabric`` (run ``test=reset_fabric``): a drop before the reset, and one more than 20 fabric cycles after it
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-6
+     - The arrival rule stood in both documents in different words. A snapshot with a fresh OVERFLOW that arrives after ``core_rst_n`` falls and before CORE_IN_RESET is set could set DROP by the interface and not by the specification.
+     - minor
+     - The rule is stated once, in the interface, in terms of CORE_IN_RESET. Such a snapshot was taken before the reset and is judged like any other, which is the 17-cycle window of the core reset row, and snapshots that arrive later while CORE_IN_RESET is set change nothing. The specification refers to the interface.
+     - ``test_drop_reset_core`` (run ``test=reset_core``): core resets 6 to 30 core cycles after the fifteenth primitive, with ``irq`` held from the first STATUS read that shows CORE_IN_RESET until after the clear walk
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+   * - R13-7
+     - The four spare groups in the AHB register region hold 8 NOR2 and 8 INV, and the estimate needs 8 and 7, so NOR2 is used up rather than nearly, and one more NOR2 from the ECO's resynthesis must come from the south band.
+     - minor
+     - The specification states the margin as it is, and that the ECO takes the nearest free spare of each type, so NOR2 and INV beyond the estimate come from the nearest groups of the south band.
+     - the list of spares that the ECO uses, from its layout stage
+     - not run: the layout stage of the ECO is not built yet

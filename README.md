@@ -77,7 +77,9 @@ pictures. `make signoff` does all of this from a clean checkout, with the `signo
 unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint` records
 the routed base (every instance's place and the GDS layers below M1) in `build/binner/base_fingerprint`, and
 `make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a released base's fingerprint
-(`runs/fingerprint_check.rst`).
+(`runs/fingerprint_check.rst`). `make eco-rtl` copies `rtl/`, `tb/` and `design.json` to `build/eco`, applies
+release 1.3's patch `eco/release_1_3.patch` there and writes `build/eco/design.json`, which
+`signoff/binner_eco.toml` judges (`runs/eco_1_3_bench.rst`).
 
 ## Memory
 
