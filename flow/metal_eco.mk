@@ -1,6 +1,6 @@
 # Tile binner: release 1.3's metal-only ECO on the release 1.2 base, included by the Makefile
 
-.PHONY: eco-patch eco-layout
+.PHONY: eco-synth eco-patch eco-layout
 
 ECO_RESULTS := $(BUILD)/$(DESIGN)_eco
 ECO_WORK    := $(BUILD)/flow/$(DESIGN)_eco
@@ -13,6 +13,22 @@ ECO_SETTINGS := flow/$(DESIGN)/eco_1_3.tcl
 # The gate types of the spare groups (flow/binner/spares.tcl), the only cells that the patch may use
 ECO_CELLS := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L \
   XOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Patched RTL, synthesised as release 1.2 was, for the equivalence of the ECO's netlist
+ECO_SYNTH := $(BUILD)/eco/1_synth.v
+
+eco-synth: $(ECO_SYNTH)
+
+$(STAMPS)/eco_synth: $(BUILD)/eco/design.json $(TECH)/asap7.tcl FORCE
+	@$(STAMP) $@ flow/lib/synth.tcl flow/lib/abc_speed.abc $(TECH)/asap7.tcl $(BUILD)/eco/design.json \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))') -- $(DESIGN)
+
+$(ECO_SYNTH): $(STAMPS)/eco_synth
+	@mkdir -p $(ECO_LOGS) $(BUILD)/eco/reports
+	TOP=$(DESIGN) OUT=$(abspath $@.tmp) REPORTS=$(abspath $(BUILD)/eco/reports) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))')" \
+	  $(YOSYS) -q -l $(ECO_LOGS)/1_synth.log -c flow/lib/synth.tcl
+	mv $@.tmp $@
 
 # Patch logic on the spare types
 eco-patch: $(ECO_WORK)/patch_cells.txt
