@@ -42,6 +42,8 @@ set eco_flops [list \
 ]
 set eco_scan_enable "${regs}irq_status_q\\\[0\\\]\$_SDFF_PN0_/SE"
 set eco_chain 15
+# Shift hold: each new flop's scan input is fed through a spare buffer
+set eco_scan_buffer BUFx4_ASAP7_75t_L
 
 # ID revision 0x01 to 0x02: load of bit 0 to its tie-low, load of bit 1 to its tie-high
 set revision {u_regs.u_id_revision.gen_bit}

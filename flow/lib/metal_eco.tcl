@@ -277,9 +277,32 @@ dict for {port loads} $eco_outputs {
 # Scan chain
 # The patch's flops join the end of their domain's chain: the old last flop drives the first one's scan input,
 # and the last one drives the chain's output buffer, so the chain's length grows and its polarity turns.
+# A spare buffer can stand before each scan input, to give the shift path the delay that the flow's shift
+# hold repair gives every other flop.
 set out_buffer [find_iterm [port_buffer_pin "scan_out\[$eco_chain\]" A]]
 set previous [$out_buffer getNet]
 foreach inst $flop_insts {
+  if {$eco_scan_buffer ne ""} {
+    lassign [$inst getLocation] x y
+    set buffer [nearest_spare $eco_scan_buffer $x $y]
+    $buffer setDoNotTouch 0
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL"} {
+        set held_net [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch $held_net
+      }
+    }
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block eco_[$inst getName]_scan_in]
+    [$buffer findITerm Y] connect $previous
+    $buffer setDoNotTouch 1
+    lassign [$buffer getLocation] bx by
+    lappend used [list buffer $eco_scan_buffer [$buffer getName] [expr {$bx / 1000.0}] [expr {$by / 1000.0}] \
+      "scan input of [$inst getName]"]
+  }
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
 }
