@@ -1,0 +1,64 @@
+Release 1.3 ECO, first trial on a placed base
+=============================================
+
+The metal-only ECO of release 1.3 (``flow/lib/metal_eco.tcl`` with the
+block's settings in ``flow/binner/eco_1_3.tcl``) was first tried on a placed
+database of release 1.2's netlist, not on a routed one, to check the patch's
+logic before any routing: ``3_2_detail.odb`` of a placement of release 1.2's
+RTL with its 60 spare groups, in a scratch folder, with the two
+``global_route`` calls of the stage replaced by a stub. The routed base, the
+incremental global route and the detailed route of the changed nets are still
+to be run.
+
+The patch
+---------
+
+``make eco-patch`` synthesises ``eco/release_1_3_logic.v``, the logic that
+differs from release 1.2 written in release 1.2's own registers and ports,
+onto the spare groups' gate types alone (``flow/lib/eco_synth.tcl``)::
+
+    eco_patch_cells: 40 cells AOI22x1_ASAP7_75t_L 0, BUFx4_ASAP7_75t_L 0,
+    INVx2_ASAP7_75t_L 9, NAND2x1_ASAP7_75t_L 13, NOR2x1_ASAP7_75t_L 16,
+    OAI22x1_ASAP7_75t_L 2, XOR2x1_ASAP7_75t_L 0
+
+Its inputs are 19 signals of the base (the QN of 13 registers, the fabric
+reset, ``ahb_wdata[4]`` behind its input buffer, and the old drivers of
+``irq`` and ``ahb_rdata[4]``), and its outputs are the next states of the
+three new registers and the new ``irq`` and ``ahb_rdata[4]``. ABC's merge of
+several Liberty files with most cells barred kept only the cells of one file
+(its library held NAND2, NOR2 and XOR2 only, and mapping stopped), so the
+script copies the spare types into one Liberty file of the build folder and
+maps to that alone.
+
+Mapping onto the spares
+-----------------------
+
+The stage took 43 spares: the 40 gates and three flops. The four groups at
+the AHB registers gave 26 cells (16 NAND2, all 8 INV but one and 8 NOR2 among
+them), and the rest came from the nearest south-band groups, 2 to 25 um
+away, since the patch needs 16 NOR2 and the cluster holds 8. With a spare
+BUFx4 before each new scan input (added after the equivalence run below), it
+takes 46 spares and changes the pins of 81 nets. The fabric chain grows from
+292 to 295 flops and turns inverting.
+
+Equivalence
+-----------
+
+``signoff run`` with ``--only equiv``, on a copy of the project whose
+configuration pointed ``files.odb`` at the patched database and
+``files.synth`` at the patched RTL synthesised by ``flow/lib/synth.tcl``::
+
+    PASS  equiv        6 of 6 items passed, 80 s
+            note: compared only with scan_en = 0
+
+The same check of the unpatched placed database against release 1.2's own
+synthesis also passed (6 of 6, 68 s), as did ``structure``, ``size`` and
+``crossings`` (91 s) and the early checks (``--early``: placement,
+constrained, exceptions, sdc) on that database.
+
+Not yet run
+-----------
+
+The routed base, the incremental global route, the detailed route of the
+changed nets with the fill in place, extraction, timing and slew of the new
+nets, ``[frozen]``, DRC and LVS, and the scan shift of the lengthened chain.
