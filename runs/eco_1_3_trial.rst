@@ -33,10 +33,13 @@ maps to that alone.
 Mapping onto the spares
 -----------------------
 
-The stage took 43 spares: the 40 gates and three flops. The four groups at
-the AHB registers gave 26 cells (16 NAND2, all 8 INV but one and 8 NOR2 among
-them), and the rest came from the nearest south-band groups, 2 to 25 um
-away, since the patch needs 16 NOR2 and the cluster holds 8. With a spare
+The stage took 43 spares: the 40 gates and three flops. Each cell took the
+free spare of its type nearest to the mean place of the pins already known on
+its nets. The four groups at the AHB registers gave 26 of them (all 8 NOR2,
+8 of their 16 NAND2, 6 of their 8 INV, both OAI22 and two flops), and five
+south-band groups 3 to 25 um from the cluster gave the other 17 (8 NOR2,
+5 NAND2, 3 INV and one flop), since the patch needs 16 NOR2 and the cluster
+holds 8. With a spare
 BUFx4 before each new scan input (added after the equivalence run below), it
 takes 46 spares and changes the pins of 81 nets. The fabric chain grows from
 292 to 295 flops and turns inverting.
