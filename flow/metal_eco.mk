@@ -71,3 +71,24 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	  -rd gds="$$(echo 'puts $$tech(gds)' | cat $(TECH)/asap7.tcl - | tclsh)" > $(ECO_LOGS)/7_4_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_4_gds.log; exit 1; }
 	mv $(@:.gds=.tmp.gds) $@
+
+# Hand-off views and the project's own checks on the ECO's layout
+# The targets of the final stage and the hand-off run again on the ECO's folders. The ECO's final views are
+# taken as they are (-o), and the base's stage databases stand in its folder for the utilization and
+# correlation checks, since the ECO starts from them. The reset run reads the patched RTL.
+ECO_HANDOFF := $(BUILD)/handoff_eco
+ECO_CHECKS  := $(BUILD)/checks_eco
+ECO_FINAL   := $(foreach ext,odb def v spef sdc lef gds,$(ECO_RESULTS)/6_final.$(ext))
+ECO_MAKE     = $(MAKE) RESULTS=$(ECO_RESULTS) WORK=$(ECO_WORK) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS) \
+  $(foreach file,$(ECO_FINAL),-o $(file))
+
+.PHONY: eco-handoff eco-checks
+
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) handoff handoff-check
+
+eco-checks: $(ECO_RESULTS)/6_final.gds $(BUILD)/eco/design.json
+	for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_route; do \
+	  ln -sfn $(abspath $(RESULTS))/$$stage.odb $(ECO_RESULTS)/$$stage.odb; \
+	done
+	DESIGN_JSON=$(BUILD)/eco/design.json $(ECO_MAKE) layout-checks

@@ -11,15 +11,16 @@ if [[ "${1:-}" == "--fault" ]]; then
   swap="tests/faults/reset_sync_held.sv"
 fi
 
-# Sources from design.json
-mapfile -t sources < <(python3 - "$swap" <<'PY'
+# Sources from design.json, or from the design file that DESIGN_JSON names (a patched copy)
+design=${DESIGN_JSON:-design.json}
+mapfile -t sources < <(python3 - "$swap" "$design" <<'PY'
 import json, sys
 swap = sys.argv[1]
-for name in json.load(open("design.json"))["files"]:
+for name in json.load(open(sys.argv[2]))["files"]:
     print(swap if swap and name.endswith("/reset_sync.sv") else name)
 PY
 )
-mapfile -t models < <(python3 -c 'import json; print("\n".join(m["model"] for m in json.load(open("design.json"))["macros"]))')
+mapfile -t models < <(python3 -c 'import json, sys; print("\n".join(m["model"] for m in json.load(open(sys.argv[1]))["macros"]))' "$design")
 
 # Icarus parses too little of the RTL's SystemVerilog, so we elaborate it with the synthesis front end first.
 # The macros and the clock gate cell stay black boxes here and are simulated from their models.
