@@ -3,7 +3,16 @@ include = "signoff/binner.limits.toml"
 name = "binner"
 design = "build/eco/design.json"
 
-# Layout: [files] and [frozen] for the ECO database and the release 1.2 base it starts from
+# Layout: the ECO's final views, and the netlist of the patched RTL synthesised as release 1.2 was
+[files]
+synth = "build/eco/1_synth.v"
+odb = "build/binner_eco/6_final.odb"
+gds = "build/binner_eco/6_final.gds"
+
+# Metal only: the release 1.2 base, rebuilt from this tree and held to its fingerprint, is the start
+[frozen]
+start = "build/binner/6_final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
@@ -78,7 +87,21 @@ what = "unread_input"
 names = ["ahb_trans[0]"]
 reason = "the slave decodes only bit 1, so SEQ and NONSEQ are handled alike and BUSY like IDLE"
 
-# Release 1.3 targets: the workload and every bench figure of release 1.2 held
+# Own checks on bad inputs
+# The base's fingerprint check, on a copy of the base with one cell moved
+[[fault]]
+name = "base_cell_moved"
+build = "python3 tests/faults/base_cell_moved.py build/binner/6_final.odb build/binner/6_final.gds"
+needs = ["build/binner/6_final.odb", "build/binner/6_final.gds", "runs/base_fingerprint_1_2/instances.txt.gz"]
+command = "make fingerprint-check BASE_FINGERPRINT=runs/base_fingerprint_1_2"
+says = "moved from"
+
+# Release 1.3 targets: power and the cell count of release 1.2 (no cell is added), the workload and every
+# bench figure of release 1.2 held
+[[goal]]
+figure = "power_mw"
+max = 64.4
+
 [[goal]]
 figure = "bench_appends_per_kcycle"
 min = 3000
