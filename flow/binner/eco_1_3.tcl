@@ -2,8 +2,8 @@
 #
 # The patch logic's inputs are the base's register outputs and ports, by pin, and the old drivers of the two
 # outputs that change. Its outputs take over the input pin of each changed port's output buffer. The three
-# new registers go on spare flops clocked from the leaf of IRQ_STATUS's own flops, at the end of the fabric
-# chain. The ID revision goes from 0x01 to 0x02 by moving the loads of bits 1 and 0 to the other tie.
+# new registers go on spare flops clocked from the leaf of IRQ_STATUS's own flops, in the fabric chain
+# beside them. The ID revision goes from 0x01 to 0x02 by moving the loads of bits 1 and 0 to the other tie.
 
 set spare_flop_master SDFHx1_ASAP7_75t_L
 
@@ -41,7 +41,9 @@ set eco_flops [list \
   [list last_overflow_q last_overflow_d last_overflow_n $leaf] \
 ]
 set eco_scan_enable "${regs}irq_status_q\\\[0\\\]\$_SDFF_PN0_/SE"
+# The new flops join the fabric chain (15) just before IRQ_STATUS bit 0, among their own logic
 set eco_chain 15
+set eco_chain_before "${regs}irq_status_q\\\[0\\\]\$_SDFF_PN0_/SI"
 # Shift hold: each new flop's scan input is fed through a spare buffer
 set eco_scan_buffer BUFx4_ASAP7_75t_L
 

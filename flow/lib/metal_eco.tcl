@@ -275,12 +275,12 @@ dict for {port loads} $eco_outputs {
 }
 
 # Scan chain
-# The patch's flops join the end of their domain's chain: the old last flop drives the first one's scan input,
-# and the last one drives the chain's output buffer, so the chain's length grows and its polarity turns.
-# A spare buffer can stand before each scan input, to give the shift path the delay that the flow's shift
-# hold repair gives every other flop.
-set out_buffer [find_iterm [port_buffer_pin "scan_out\[$eco_chain\]" A]]
-set previous [$out_buffer getNet]
+# The patch's flops go into their domain's chain just before a given scan input: the net that fed it feeds
+# the first new flop, and the last new flop feeds it, so the chain grows and its polarity turns. A spare
+# buffer can stand before each new scan input, to give the shift path the delay that the flow's shift hold
+# repair gives every other flop.
+set chain_end [find_iterm $eco_chain_before]
+set previous [$chain_end getNet]
 foreach inst $flop_insts {
   if {$eco_scan_buffer ne ""} {
     lassign [$inst getLocation] x y
@@ -306,8 +306,8 @@ foreach inst $flop_insts {
   [$inst findITerm SI] connect $previous
   set previous [[$inst findITerm QN] getNet]
 }
-$out_buffer disconnect
-$out_buffer connect $previous
+$chain_end disconnect
+$chain_end connect $previous
 
 # The chain record follows: the chain grows by the patch's flops, and each of them inverts.
 set base_chains [file join [file dirname $::env(ECO_BASE_DB)] scan_chains.txt]
@@ -317,10 +317,9 @@ foreach line [split [string trimright [read [open $base_chains]] \n] \n] {
   if {[lindex $fields 0] eq $eco_chain} {
     set length [expr {[lindex $fields 2] + [llength $flop_insts]}]
     set inverting [expr {[lindex $fields 3] ^ ([llength $flop_insts] % 2)}]
-    set line [join [list $eco_chain [lindex $fields 1] $length $inverting [lindex $fields 4] \
-      [[lindex $flop_insts end] getName]] \t]
+    set line [join [lreplace $fields 2 3 $length $inverting] \t]
   } elseif {[string match #* $line]} {
-    set line "$line (chain $eco_chain extended by flow/lib/metal_eco.tcl)"
+    set line "$line (chain $eco_chain lengthened by flow/lib/metal_eco.tcl)"
   }
   puts $chains_out $line
 }
