@@ -44,6 +44,16 @@ BUFx4 before each new scan input (added after the equivalence run below), it
 takes 46 spares and changes the pins of 81 nets. The fabric chain grows from
 292 to 295 flops and turns inverting.
 
+The first version put the new flops at the chain's end. On placement
+estimates (``estimate_parasitics -placement``, SS), the last new flop's QN
+then drove the wire to ``scan_out[15]``'s buffer at the south pins, some
+100 um away, and four pins on that net were over the 320 ps slew limit
+(worst 344.9 ps at the buffer's input). The flops now go into the chain just
+before IRQ_STATUS bit 0's flop, beside their own logic, and no pin is over
+the limit. On the same estimates the new flops' data inputs have at least
+62 ps of hold at FF and 1,001 ps of setup at SS, and ``ahb_rdata[4]`` has
+577 ps of setup.
+
 Equivalence
 -----------
 
