@@ -581,6 +581,37 @@ freeze.
   the worst VDD drop of run ``signoff_1_1b`` was 1.31 % (VSS 1.44 %), and
   the same in release 1.1's run ``signoff_1_1c``.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base carries spare cells, so that a fix found after the
+masks are made can be a metal-only change. We place them in groups after
+global placement, by query (``flow/binner/spares.tcl``):
+
+- a grid of 25 um over the rows of the south band, offset by half a pitch
+  from the core's corner, leaving out every point whose group would touch a
+  macro halo or the queue's keep-out (44 groups),
+- groups 25 um apart up the middle of each of the four bank channels (12),
+- four groups two by two at the median place of the fabric clock's flops,
+  where the AHB registers are and where register fixes land.
+
+That gives 60 groups. Each holds four NAND2x1, two NOR2x1, two INVx2, one
+AOI22x1, one OAI22x1, one XOR2x1, one BUFx4 and two scan flops of the
+design's own type (SDFHx1), all LVT, and two tie-low cells: one for every
+gate input and one for the flops' CLK, D, SI and SE. Outputs stay open. The
+gates are dont_touch, so that repair leaves them alone. The flops are not,
+because a dont_touch flop stops the tree builder, and they join no scan chain
+and no clock until a change uses them. The 960 cells take 121.6 um2, 0.7 %
+of the standard-cell area, and they are a class of their own in the cell
+counts and the utilization report. The floorplan check holds their mix,
+their dont_touch, their distance from every halo and keep-out, and at least
+four groups within 20 um of a fabric flop.
+
+The revision byte of ID comes from tie cells behind the ``tie_value``
+wrapper. Each bit has a tie-high and a tie-low cell, dont_touch and side by
+side, and its load sits on the one that gives its value (0x01 in release
+1.2), so that a metal change moves the load to the other.
+
 Clock tree
 ~~~~~~~~~~
 
