@@ -940,6 +940,13 @@ fell to -2.0 ps at FF before the ECO, so the 5 ps guard was not enough for
 every endpoint there; the ECO repaired it, and the block met hold by 7.0 ps
 at FF. That run's error has not been measured endpoint by endpoint yet.
 
+From release 1.2 the tree and global route repair hold to 18 ps, the worst
+error among the hold-repaired endpoints at FF plus 5 ps. Release 1.1's run
+``signoff_1_1c`` measured that error at 12.7 ps, in scan shift on the
+queue's input registers fed from ``prim_data`` (10.8 ps in mode func), where
+15 ps kept only 2.3 ps of guard (``make hold-error``). We measure it again on
+release 1.2.
+
 The post-route ECO repairs slew and capacitance on the extracted wires, but
 the nets that its own buffers make have no wire estimate, so the repair
 judges them on wire-load models. In run ``signoff_1_1`` it put a buffer
