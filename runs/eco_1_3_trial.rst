@@ -30,6 +30,13 @@ several Liberty files with most cells barred kept only the cells of one file
 script copies the spare types into one Liberty file of the build folder and
 maps to that alone.
 
+The list of cells is written by ``scripts/eco_patch_cells.py``, which stops
+on a cell type that no spare group holds. Run with NOR2x1 left out of the
+allowed types, it failed as it should::
+
+    eco_patch_cells: cell $abc$229$auto$blifparse.cc:397:parse_blif$235 is a
+    NOR2x1_ASAP7_75t_L, which no spare group holds
+
 Mapping onto the spares
 -----------------------
 
