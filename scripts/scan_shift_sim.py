@@ -161,10 +161,15 @@ def simulate(args):
     chained = sum(lengths)
     summary = f"{len(chains)} chains, {chained} flops, {min(lengths)} to {max(lengths)} long"
 
-    # Every scan flop must sit on a chain
+    # Every scan flop must sit on a chain, apart from the spare flops, which join one only in a change that
+    # uses them (a used spare has its clock and scan input connected)
     scan_flops = len(re.findall(r"^\s*SDF\w+\s", text, re.M))
-    if scan_flops != chained:
-        return [f"{scan_flops} scan flops in the netlist, {chained} on chains"], summary
+    spares = re.findall(r"^\s*SDF\w+\s+(spare_g\d+_\w+)\s*\((.*?)\);", text, re.M | re.S)
+    free_spares = sum(1 for name, pins in spares if re.search(r"\.SI\(\s*spare_g\d+_flop_inputs\s*\)", pins))
+    if scan_flops - free_spares != chained:
+        return [f"{scan_flops} scan flops in the netlist, {free_spares} of them free spares, {chained} on chains"], summary
+    summary += f", {free_spares} free spare flops left out"
+
 
     used_cells = set(re.findall(r"^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(", text, re.M)) - {"module"}
     sources = cell_models(work, used_cells)
