@@ -76,9 +76,23 @@ synthesis also passed (6 of 6, 68 s), as did ``structure``, ``size`` and
 ``crossings`` (91 s) and the early checks (``--early``: placement,
 constrained, exceptions, sdc) on that database.
 
+On a routed base
+----------------
+
+The stage then ran for real, with its incremental global route, on the
+routed final database of the trial run of release 1.2 (``runs/trial_1_2.rst``),
+with its fill in place, in a scratch folder: 59 s and 4.0 GB at 3 threads::
+
+    eco: 46 spares taken, 81 nets changed, 4 trunk nets to reroute
+
+It listed 85 nets for the detailed route, all without their old wires and all
+with fresh guides but two, the tie nets of ID bits 0 and 1 that lost their
+only load and so hold just their tie cell.
+
 Not yet run
 -----------
 
-The routed base, the incremental global route, the detailed route of the
-changed nets with the fill in place, extraction, timing and slew of the new
-nets, ``[frozen]``, DRC and LVS, and the scan shift of the lengthened chain.
+The detailed route of the changed nets with the fill in place, extraction,
+timing and slew of the new nets, ``[frozen]``, DRC and LVS, and the scan
+shift of the lengthened chain. The router needs about 40 GB, so it could not
+run beside the trial's sign-off command.

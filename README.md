@@ -56,7 +56,9 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
 - The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 12.7 ps at FF
   in run `signoff_1_1c` (`make hold-error`), so the 15 ps target keeps only 2.3 ps of guard over the ECO's 5 ps
   margin, where the rule of review row R11-3 asks for 5 ps and gives a target of 18 ps. No endpoint was under zero
-  on extracted wires before the ECO in that run; the target stays at 15 ps in release 1.1.
+  on extracted wires before the ECO in that run; the target stays at 15 ps in release 1.1. From release 1.2 it is
+  18 ps, which in the trial run of release 1.2 put 3,600 more delay cells in at the tree stage (6,093 in the
+  block, against 2,411), and the error is to be measured again on release 1.2's run.
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
   margin of 5 ps has to cover the difference: in the trial on run `signoff_1_1b`'s routed database the estimate put
   37.3 ps on a flop output that extraction of that run's rerouted block put at 34.7 ps. Its slew repair sizes buffering on Steiner estimates too, and nets
@@ -67,6 +69,25 @@ because of the C miss below, so `make layout-checks` fails and `make signoff` en
   unchanged (`runs/bench_macro_enable.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated in release 1.1 (specification,
   section Power).
+
+## Releases 1.2 and 1.3
+
+Release 1.2 is a new base with spare cells, and release 1.3 a functional change on it by metal alone
+(specification, sections Spare cells and Release 1.3: early overflow interrupt). Neither is released yet; the
+tree holds their parts, and `runs/releases.rst` will name each by its commit and run.
+
+- Release 1.2 in the tree: 60 spare groups placed by query after global placement (960 cells, 121.6 um2), the ID
+  revision byte from tie pairs behind the `tie_value` wrapper, the hold target of 18 ps by the rule of review row
+  R11-3, the base fingerprint written at the end of `make signoff`, the bank macros' clock-duty test that catches
+  release 1.1's surviving control mutant, and STATUS.OVERFLOW's tests and bound. A trial `make signoff` of this
+  tree (`runs/trial_1_2.rst`) found two faults, now fixed and not yet through a full run: the queue macro's clock
+  pin at 62.0 ps of slew at TT against 60, and the scan shift check counting the free spare flops.
+- Release 1.3 in the tree: the specification of IRQ_STATUS.DROP and its review (rows R13-1 to R13-7), the RTL and
+  bench patch `eco/release_1_3.patch` with its bench, coverage and mutants on the patched copy
+  (`runs/eco_1_3_bench.rst`), the patch logic on the spare types, and the metal-only ECO stage
+  (`flow/lib/metal_eco.tcl`), which has so far mapped the patch onto the spares of a placed base, where the
+  patched netlist was equivalent to the patched RTL (`runs/eco_1_3_trial.rst`). Its routing on a routed base,
+  timing, `[frozen]` and sign-off are still to run, and `make signoff` still signs off the base.
 
 ## Build
 
