@@ -160,72 +160,6 @@ proc clock_leaf_buffers {net} {
   }
   return $found
 }
-# A macro alone on its gate's net is driven by the gate itself, so the gate moves beside the macro's clock
-# pin, just outside the macro's halo and clear of every keep-out, which keeps that wire and the pin's slew
-# short. Placed by the placer, the queue macro's gate once stood 29 um from the pin (62 ps at TT).
-proc macro_gate_beside_pin {pin net} {
-  global block macro_halo
-  set gate ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-    }
-  }
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-    return
-  }
-  set keepouts {}
-  foreach inst [macro_insts] {
-    set box [$inst getBBox]
-    set halo [dbu $macro_halo]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}]]
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set core [$block getCoreArea]
-  set pin_box [$pin getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set macro_box [[$pin getInst] getBBox]
-  set width [[$gate getMaster] getWidth]
-  set height [[$gate getMaster] getHeight]
-  set gap [expr {[dbu $macro_halo] + [dbu 0.3]}]
-  set candidates [list \
-    [list [expr {$px - $width / 2}] [expr {[$macro_box yMax] + $gap}]] \
-    [list [expr {$px - $width / 2}] [expr {[$macro_box yMin] - $gap - $height}]] \
-    [list [expr {[$macro_box xMax] + $gap}] [expr {$py - $height / 2}]] \
-    [list [expr {[$macro_box xMin] - $gap - $width}] [expr {$py - $height / 2}]]]
-  set best {}
-  set best_distance Inf
-  foreach point $candidates {
-    lassign $point x y
-    set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-    set clear [expr {$x >= [$core xMin] && $y >= [$core yMin] && $x + $width <= [$core xMax]
-                     && $y + $height <= [$core yMax]}]
-    foreach keepout $keepouts {
-      lassign $keepout kx0 ky0 kx1 ky1
-      if {$x < $kx1 && $kx0 < $x + $width && $y < $ky1 && $ky0 < $y + $height} {
-        set clear 0
-      }
-    }
-    set distance [expr {abs($x + $width / 2 - $px) + abs($y + $height / 2 - $py)}]
-    if {$clear && $distance < $best_distance} {
-      set best $point
-      set best_distance $distance
-    }
-  }
-  if {$best eq {}} {
-    puts "clock: no place beside the clock pin of [[$pin getInst] getName] for [$gate getName]"
-    return
-  }
-  lassign [$gate getLocation] old_x old_y
-  $gate setLocation {*}[lmap value $best {expr {int($value)}}]
-  puts [format "clock: %s moved beside the clock pin of %s, from %.1f %.1f to %.1f %.1f um" [$gate getName] \
-    [[$pin getInst] getName] [um $old_x] [um $old_y] [um [lindex $best 0]] [um [lindex $best 1]]]
-}
 foreach entry $macro_clocks {
   lassign $entry pin net
   set pin_box [$pin getBBox]
@@ -248,7 +182,6 @@ foreach entry $macro_clocks {
   $pin connect $best
   if {$best eq $net} {
     puts "clock: [[$pin getInst] getName] alone on [$net getName]"
-    macro_gate_beside_pin $pin $net
   } else {
     puts [format "clock: %s on %s, %.1f um from the nearest leaf buffer" \
       [[$pin getInst] getName] [$best getName] [um $best_distance]]
