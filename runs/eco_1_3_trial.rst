@@ -1,5 +1,5 @@
-Release 1.3 ECO, first trial on a placed base
-=============================================
+Release 1.3 ECO, first trials
+=============================
 
 The metal-only ECO of release 1.3 (``flow/lib/metal_eco.tcl`` with the
 block's settings in ``flow/binner/eco_1_3.tcl``) was first tried on a placed
@@ -89,10 +89,34 @@ It listed 85 nets for the detailed route, all without their old wires and all
 with fresh guides but two, the tie nets of ID bits 0 and 1 that lost their
 only load and so hold just their tie cell.
 
+Routed, extracted and judged
+----------------------------
+
+The post-route ECO's router session (``flow/lib/eco_route.tcl``, unchanged)
+then routed the 85 nets on that database, with the fill in place, at 8
+threads: 0 router markers after one run (279 violations at 20 %, 0 at the
+end), 26.8 minutes and a router peak of 40,490 MB (41.5 GB resident).
+``flow/lib/final.tcl``, unchanged, wrote the final views and timed the
+extracted block: setup +31.6 ps and hold +8.1 ps, the base's own figures,
+so the patch's paths bind nowhere. The GDS was streamed as the flow does.
+
+The sign-off command then judged that layout with the release 1.3
+configuration, pointed at these scratch files (``files.odb`` and
+``files.gds`` the ECO's, ``files.synth`` the patched RTL synthesised by
+``make eco-synth``, and ``[frozen]`` start the trial base's
+``6_final.odb``), with ``--only frozen,equiv``::
+
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  frozen       6 of 6 items passed, 178 s
+
+    frozen: ports, placement, base_layers, pins, pin_order, outline: 0 changes
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+    nets_rerouted 83
+
 Not yet run
 -----------
 
-The detailed route of the changed nets with the fill in place, extraction,
-timing and slew of the new nets, ``[frozen]``, DRC and LVS, and the scan
-shift of the lengthened chain. The router needs about 40 GB, so it could not
-run beside the trial's sign-off command.
+The rest of the sign-off on the ECO's layout (timing by corner and mode,
+slew, DRC, LVS, power, the bench on gates), its own layout checks and
+hand-off views (``make eco-checks``, ``make eco-handoff``), and the whole of
+it as one ``make signoff`` of release 1.3, which still signs off the base.

@@ -90,9 +90,10 @@ tree holds their parts, and `runs/releases.rst` will name each by its commit and
 - Release 1.3 in the tree: the specification of IRQ_STATUS.DROP and its review (rows R13-1 to R13-7), the RTL and
   bench patch `eco/release_1_3.patch` with its bench, coverage and mutants on the patched copy
   (`runs/eco_1_3_bench.rst`), the patch logic on the spare types, and the metal-only ECO stage
-  (`flow/lib/metal_eco.tcl`), which has so far mapped the patch onto the spares of a placed base, where the
-  patched netlist was equivalent to the patched RTL (`runs/eco_1_3_trial.rst`). Its routing on a routed base,
-  timing, `[frozen]` and sign-off are still to run, and `make signoff` still signs off the base.
+  (`flow/lib/metal_eco.tcl`). On the trial base of release 1.2 it took 46 spares, routed 85 nets to 0 markers,
+  kept setup +31.6 ps and hold +8.1 ps, and passed sign-off's `frozen` (0 cells added, removed, resized or moved)
+  and `equiv` against the patched RTL (`runs/eco_1_3_trial.rst`). The rest of its sign-off, its own checks and
+  one `make signoff` of release 1.3 are still to run, and `make signoff` still signs off the base.
 
 ## Build
 
