@@ -166,4 +166,11 @@ d9e9832  8      18 min 39 s  records run ``signoff_1_1b`` (run as 6c3afa1, the
                              row's CI
 5268021  8      21 min 27 s  records run ``signoff_1_1c``; beside the previous
                              row's CI for its first 13 minutes
+31766a1  4      17 min 39 s  release 1.2's first candidate: global placement
+                             stopped on 1,560 unconnected supply pins of the
+                             spare gates, and the three steps that read its
+                             database failed with it
+8e0976e  8      17 min 27 s  spare gates connect their own supply pins;
+                             beside the trial run of release 1.2
+4ea73d0  8      12 min 42 s  beside that trial's sign-off command
 =======  =====  ===========  ==================================================
