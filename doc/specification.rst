@@ -1019,3 +1019,13 @@ and slew repair on the new nets, above all ``irq`` and ``ahb_rdata[4]``,
 which end at ports on the south edge that leave 1,060 ps of the fabric cycle
 to the outside. The count is an estimate, and the ECO's own resynthesis
 gives the final one.
+
+On the trial base of release 1.2 (run record Release 1.3 ECO, first
+trials) the resynthesis gave 40 gates: 13 NAND2, 16 NOR2, 9 INV and
+2 OAI22, with no AOI22 or XOR2, against the estimate's 22 gates and about
+ten for the strobes and selects. With the three flops and one BUFx4
+before each new scan input, the ECO took 46 spares. The four groups in the
+AHB region gave 26 of them (all eight NOR2, eight NAND2, six INV, both
+OAI22 and two flops), and five groups of the south band, 3 to 25 um from
+them, gave the other 17, because the patch needs 16 NOR2 where the region
+holds eight. No spare type ran short.
