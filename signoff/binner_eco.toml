@@ -102,6 +102,12 @@ says = "moved from"
 figure = "power_mw"
 max = 64.4
 
+# Release 1.2's base has 127,545 cells, spares and ties among them; the ECO only connects spares
+[[goal]]
+figure = "placed_cells"
+min = 127545
+max = 127545
+
 [[goal]]
 figure = "bench_appends_per_kcycle"
 min = 3000
