@@ -17,6 +17,9 @@ REACH_UM = 50.0
 TILE_UM = 5.0
 KINDS = ["NAND2x1", "NOR2x1", "INVx2", "AOI22x1", "OAI22x1", "XOR2x1", "BUFx4", "SDFHx1"]
 SPARE = re.compile(r"spare_g(\d+)_")
+# A unit is an instance of the top's own hierarchy (u_* or gen_*[n]); the flow's cells at the top, such as
+# clock buffers named after the net that they drive, belong to none.
+UNIT = re.compile(r"^(u_\w+|gen_\w+\[\d+\])$")
 
 database_path, picture_path, table_path = sys.argv[1:4]
 database = odb.dbDatabase.create()
@@ -63,6 +66,8 @@ for inst in block.getInsts():
         fill(corners(inst.getBBox()), (170, 200, 230))
         if "." in name:
             unit = name.split(".")[0].replace("\\", "")
+            if not UNIT.match(unit):
+                continue
             x, y = inst.getLocation()
             unit_tiles[unit].add((int(x / units_per_um // TILE_UM), int(y / units_per_um // TILE_UM)))
 for members in groups.values():
