@@ -165,7 +165,7 @@ the run that gave them.
      - serious
      - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
      - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
-     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); in release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS) hold was met at every corner in both modes (+7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS), no endpoint was under zero on extracted wires before the ECO (worst +5.4 ps at FF), and the ECO, which now judges its own nets on placement estimates, repaired the one endpoint that its slew repair had left under 5 ps; the error measured on that run (``make hold-error``) has its worst tail among hold-repaired endpoints at FF at -10.8 ps in mode func and -12.7 ps in scan shift (queue inputs from ``prim_data``), so the rule gives 18 ps where 15 ps is in use; fix and measurement landed and the release met hold, but the target stays 15 ps in release 1.1 and the 2.3 ps shortfall of its guard is an open item in the README (``runs/signoff_1_1c.rst``)
+     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); in release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS) hold was met at every corner in both modes (+7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS), no endpoint was under zero on extracted wires before the ECO (worst +5.4 ps at FF), and the ECO, which now judges its own nets on placement estimates, repaired the one endpoint that its slew repair had left under 5 ps; the error measured on that run (``make hold-error``) has its worst tail among hold-repaired endpoints at FF at -10.8 ps in mode func and -12.7 ps in scan shift (queue inputs from ``prim_data``), so the rule gives 18 ps where 15 ps is in use; fix and measurement landed and the release met hold, but the target stays 15 ps in release 1.1 and the 2.3 ps shortfall of its guard is an open item in the README (``runs/signoff_1_1c.rst``); release 1.2 (run ``signoff_1_2``, commit c4c2c01, SIGNOFF PASS) uses 18 ps: hold met at every corner in both modes (+8.1 ps at FF, +17.7 ps at TT, +30.7 ps at SS), no endpoint under the ECO's 5 ps margin before the ECO (worst +9.8 ps at FF), and ``make hold-error`` on that run gives a worst tail of -10.5 ps in mode func and -14.7 ps in scan shift (again the queue inputs from ``prim_data``), so the rule now gives 20 ps; release 1.3 keeps release 1.2's base, and the 1.7 ps shortfall of the guard is an open item in the README (``runs/signoff_1_2.rst``)
    * - R11-4
      - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
      - minor
@@ -183,31 +183,31 @@ the run that gave them.
      - serious
      - Release 1.2's RTL, bench and scripts stay as released and release 1.3's RTL and test changes are a patch in ``eco/`` applied to a copy. Release 1.2 records a fingerprint of its base (every instance's master, place and orientation, and each base layer of the GDS), and the release 1.3 rebuild is held to it before the ECO. Releases are named by commit and run (``runs/releases.rst``).
      - ``make fingerprint-check`` in release 1.3's ``make signoff``, and the fault ``base_cell_moved``
-     - the fault is caught on the release 1.1 build (``runs/fingerprint_check.rst``); release 1.2's fingerprint comes from its release run
+     - the fault is caught on the release 1.1 build (``runs/fingerprint_check.rst``); release 1.2's run ``signoff_1_2`` (commit c4c2c01, SIGNOFF PASS) wrote the fingerprint of its base, committed as ``runs/base_fingerprint_1_2``, and its sign-off caught the fault ``base_cell_moved`` (``runs/signoff_1_2.rst``); the hold of the release 1.3 rebuild to it is open until the release 1.3 run
    * - R12-2
      - A fabric reset alone set IRQ_STATUS bit 4: after a frame that overflowed, OVERFLOW stays 1, the fabric reset clears the fabric copy, and the next snapshot shows a rise from 0 to 1.
      - serious
      - Bit 4 (DROP) sets only on a rise between two snapshots that both arrived after the last reset of either domain (interface, section Release 1.3: early overflow interrupt).
      - release 1.3 bench tests with a fabric reset and with a core reset after a frame that overflowed
-     - open until the release 1.3 bench runs
+     - the patched copy's bench passed with ``test_drop_reset_fabric`` and ``test_drop_reset_core`` among its tests (``runs/eco_1_3_bench.rst``); open until the release 1.3 run
    * - R12-3
      - The trigger's meaning was not pinned down: following the allocator's exhaustion flag would set the bit in a frame that drops nothing (a pool used up by the start refill).
      - serious
      - The trigger is STATUS.OVERFLOW as the interface defines it, set by a dropped append and carried in every snapshot (interface, section Pool exhaustion).
      - ``test=exhaustion`` (pool used up by the start refill with no drop, and a drop in mid-frame with the time at which the fabric side sees OVERFLOW), and the release 1.3 tests
-     - open until the release 1.2 sign-off bench check
+     - closed by release 1.2's run ``signoff_1_2`` (commit c4c2c01, SIGNOFF PASS): the sign-off bench check passed (16 of 16), with both tests (``test_pool_used_at_start`` and ``test_overflow_in_frame``) in run ``test=exhaustion`` (``runs/signoff_1_2.rst``)
    * - R12-4
      - A 35 um grid over the 297 x 186 um core leaves about 30 points after the bank row and the queue macro, the floorplan has four channels, not eight, and at most one group stands near the AHB registers, where the change needs two or three fabric-clock flops and about 15 gates.
      - moderate
      - A 25 um grid over the south band, groups up the four bank channels and a cluster of four groups at the fabric clock's registers, placed by query after global placement and reported by region and kind.
      - the floorplan check's item ``spares`` (fault ``spare_in_halo``), and the spare picture and table of release 1.2
-     - 60 groups (44 in the south band, 12 in the channels, 4 at the AHB registers), 960 cells of 121.6 um2 on a trial placement of release 1.2's netlist
+     - 60 groups (44 in the south band, 12 in the channels, 4 at the AHB registers), 960 cells of 121.6 um2 on a trial placement of release 1.2's netlist; closed by release 1.2's run ``signoff_1_2`` (commit c4c2c01, SIGNOFF PASS): the same 60 groups, the fault ``spare_in_halo`` caught, and the picture ``doc/images/spare_map_1_2.png`` and table ``runs/spare_table_1_2.txt`` (at least 24 NAND2, 12 NOR2, 12 INV, 6 AOI22, 6 OAI22, 6 XOR2, 6 BUFx4 and 12 spare flops within 50 um of every unit; ``u_regs`` 82, 42, 42, 21, 21, 22, 22 and 41)
    * - R12-5
      - Copying the changed registers' fan-in cones misses the read path (``ahb_rdata`` bit 4 is logic to a port), brings in the whole read mux and address decode, and a full-library synthesis picks cells that no spare group holds.
      - moderate
      - The patch is the logic that differs at each changed compare point (the new flops, ``irq`` and the read-data bits), written in terms of release 1.2's own registers and ports and synthesised with only the spare types allowed.
      - equivalence of the ECO's final netlist with the patched RTL, resynthesised, and the list of spares used
-     - the patch maps to 40 cells (13 NAND2, 16 NOR2, 9 INV, 2 OAI22) and three spare flops; equivalence is open until the release 1.3 run
+     - the patch maps to 40 cells (13 NAND2, 16 NOR2, 9 INV, 2 OAI22) and three spare flops; on the trial base of release 1.2 (byte-equal to the release's) sign-off's ``equiv`` of the ECO's layout against the patched RTL passed (``runs/eco_1_3_trial.rst``); open until the release 1.3 run
 
 Release 1.3 change review
 -------------------------

@@ -11,6 +11,11 @@ release  commit    run               sign-off                                   
 1.0      8e27d5a   ``signoff_1_0b``  SIGNOFF PASS, correlation miss listed           ``runs/signoff_1_0b.rst``
 1.1      0bcc547   ``signoff_1_1c``  SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_1c.rst``
                                      miss listed
+1.2      c4c2c01   ``signoff_1_2``   SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_2.rst``
+                                     miss listed; base fingerprint
+                                     ``runs/base_fingerprint_1_2``
 =======  ========  ================  ==============================================  ===========================
 
-To build a release, check out its commit (``git checkout 0bcc547``) in a fresh clone and run ``make signoff``.
+To build a release, check out its commit (``git checkout c4c2c01``) in a fresh clone and run ``make signoff``.
+Release 1.3 is to be a metal-only ECO on release 1.2's base; its commit and run join this table once its
+release run has passed.

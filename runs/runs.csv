@@ -41,3 +41,4 @@ eco_trial_1_1c,"post-route ECO of signoff_1_1b rerun with commit 0bcc547's eco.t
 signoff_1_1c,"release 1.1 run: make signoff from a fresh clone of 0bcc547 (SIGNOFF PASS, release bars passed; power 64.19 mW; 2,411 delay cells; 4 h 22.4 min; layout-checks fail only on the pending correlation row)",0.0398,0.0,0.0071,0,0,17739.9,122340,55.7,signoff_1_1c.rst
 trial_1_2,"release 1.2 trial: make signoff of 426bf12 in a fresh clone, sign-off steps by hand after the GDS (SIGNOFF PASS 28; 64.23 mW; 6,093 delay cells; layout-checks fail on scan shift, since fixed, and the pending correlation row)",0.0316,0.0,0.0081,0,0,18266.6,127545,56.6,trial_1_2.rst
 eco_trial_1_3,"release 1.3 ECO on trial_1_2's routed base: 46 spares, 85 nets routed to 0 markers, frozen and equiv PASS (0 cells added, removed, resized or moved; 83 nets rerouted)",0.0316,0.0,0.0081,0,0,,,,eco_1_3_trial.rst
+signoff_1_2,"release 1.2 run: make signoff from a fresh clone of c4c2c01 (SIGNOFF PASS, release bars passed; power 64.23 mW; 960 spare cells; 6,093 delay cells; 3 h 43.1 min; layout-checks fail only on the pending correlation row)",0.0316,0.0,0.0081,0,0,18266.6,127545,56.6,signoff_1_2.rst
