@@ -113,10 +113,67 @@ configuration, pointed at these scratch files (``files.odb`` and
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
     nets_rerouted 83
 
-Not yet run
------------
+The whole sign-off, own checks and hand-off views
+-------------------------------------------------
 
-The rest of the sign-off on the ECO's layout (timing by corner and mode,
-slew, DRC, LVS, power, the bench on gates), its own layout checks and
-hand-off views (``make eco-checks``, ``make eco-handoff``), and the whole of
-it as one ``make signoff`` of release 1.3, which still signs off the base.
+Release 1.2's release run (``runs/signoff_1_2.rst``) then built a base that
+is byte-equal to this trial base (``6_final.odb`` compared with ``cmp``, and
+the same base fingerprint), so the ECO layout above is also the ECO on
+release 1.2's base. On it, in a clone of main whose build folder held the
+trial base, the ECO's final views and the patched RTL's netlist (commits
+c4c2c01 to cfffe93, which change nothing that these steps run but the
+placed-cells goal):
+
+- ``make eco-checks`` (run with ``-o`` on the ECO's final views, so that make
+  took them as built): clock insertion 324.2 ps and skew 66.9 ps (func SS),
+  clock slew, utilization (final 56.6 %), SLVT share (5.0 %), scan shift
+  (16 chains, 16,237 flops, chain 15 now 295 long, 117 free spare flops left
+  out, every chain shifts) and the four-state reset run on the patched RTL
+  passed; correlation failed as listed in ``signoff/pending`` (C 23.1 % in
+  use, 22.9 % refitted).
+- ``make eco-handoff``: 16 passed, HANDOFF PASS (netlist 127,554 instances,
+  Liberty views one corner a session, models within 0.0 ps of the block's
+  own timing).
+- ``signoff run signoff/binner_eco.toml -j 8`` (23:04 to 00:13 UTC)::
+
+      SIGNOFF FAIL binner (not signed off): 28 passed; failed: electrical,
+      record; not applicable: lock, antenna, rebuilt, levels
+
+  Passed, among others: frozen (6 of 6), equiv and rtl against the patched
+  RTL, bench, coverage and mutants on the patched copy, gatesim, lvs, drc,
+  crossings, slack (39 of 39: setup +31.6 ps at SS, hold +8.1 ps at FF),
+  power (64.236 mW), clocks, routing, faults (``base_cell_moved``), and
+  goals (34 of 34, the placed cells at 127,545 among them). ``record``
+  failed on the clone's ``runs/signoff.csv``, which still held release 1.1's
+  figures (cell area 17,740 um2 and wire 840,320 um against 18,267 um2 and
+  864,830 um); against release 1.2's figures, now committed, both lie within
+  their tolerances. ``electrical`` failed on 21 pins over the 320 ps slew
+  limit at every corner and mode, all on one net::
+
+      fail slew/func/FF: 21 pins over; worst spare_g59_flop_0/SE 0.5652 ns (at most 0.32)
+
+  The net is the scan-enable leaf of IRQ_STATUS bit 0's flop, which the ECO
+  gave the three new flops. Its BUFx24 driver stands at x = 124.5 um and its
+  18 loads at x = 171 to 249 um; the new flops at 241, 251 and 261 um made
+  the ECO destroy and reroute its wire, and the reroute put 61 um on M2
+  where the base had 3 um (M2 61, M3 34, M4 80 um, against 3, 23 and 127 um
+  in the base; from the two DEF files), so every pin on it went from under
+  0.29 ns to 0.49 to 0.57 ns. On placement estimates, where the stage judged
+  the patch before routing, no pin was over the limit, and the final report
+  gives no slew.
+
+The fix, in ``flow/binner/eco_1_3.tcl``: the new flops take their scan
+enable from the leaf buffer beside them (``gain10375``, a BUFx24 at 250.8,
+38.9 um, which drives 19 of the command register's flops at x = 249 to
+273 um) instead of IRQ_STATUS's far leaf. The ECO then takes the same 46
+spares.
+
+With the fix, the stage ran again on the same base (the ECO's three steps
+as ``make eco-layout`` runs them, in a scratch folder, 8 threads): the same
+46 spares and 81 changed nets; the router routed the changed nets to
+0 markers (227, 10, 1 and 0 violations; 32.4 minutes, peak 40,808 MB), and
+the final stage gave setup +32 ps and hold +8 ps. On that stage's extracted
+wires at FF and at SS (OpenSTA, ``report_check_types -max_slew``), no pin is
+over the 320 ps limit; the worst at FF is ``place22234/A`` at 279.5 ps, the
+base's own worst pin. The sign-off command was not run again on this
+layout; release 1.3's ``make signoff`` is the test of the fix.

@@ -40,7 +40,10 @@ set eco_flops [list \
   [list enable_4_q      enable_4_d      enable_4_n      $leaf] \
   [list last_overflow_q last_overflow_d last_overflow_n $leaf] \
 ]
-set eco_scan_enable "${regs}irq_status_q\\\[0\\\]\$_SDFF_PN0_/SE"
+# Scan enable from the leaf buffer beside the AHB spare groups, which drives the command register's flops there.
+# IRQ_STATUS's own leaf is driven from 120 um to the west: with the new flops on it, its reroute in the trial
+# took 61 um of M2 and its 21 pins reached 0.53 ns of slew, against the limit of 0.32 ns.
+set eco_scan_enable "command_word\\\[70\\\]\$_DFFE_PP_/SE"
 # The new flops join the fabric chain (15) just before IRQ_STATUS bit 0, among their own logic
 set eco_chain 15
 set eco_chain_before "${regs}irq_status_q\\\[0\\\]\$_SDFF_PN0_/SI"

@@ -86,8 +86,11 @@ Release 1.2 is a new base with spare cells, and release 1.3 a functional change 
   rebuilds release 1.2's base, holds it to the committed fingerprint, applies the ECO and signs off the ECO's
   configuration beside the ECO's own checks and hand-off views (`make signoff-base` is release 1.2's sign-off).
   On the trial base of release 1.2, byte-equal to the release's, the ECO took 46 spares, routed 85 nets to
-  0 markers and kept setup +31.6 ps and hold +8.1 ps (`runs/eco_1_3_trial.rst`). One `make signoff` of release
-  1.3 from a fresh clone is still to run.
+  0 markers and kept setup +31.6 ps and hold +8.1 ps; `make eco-checks` passed apart from the correlation row and
+  `make eco-handoff` passed, and the whole sign-off on its configuration passed 28 checks but failed `electrical`:
+  the new flops' scan enable came from a leaf driven 120 um away, whose reroute reached 0.57 ns of slew on 21
+  pins (`runs/eco_1_3_trial.rst`). The ECO now takes the scan enable from the leaf beside the spares. One
+  `make signoff` of release 1.3 from a fresh clone is still to run.
 
 ## Build
 
@@ -115,7 +118,7 @@ The ECO now routes in a session that holds only the database. In release 1.2's r
 reported peaks of 41,765 MB (route) and 40,477 MB (ECO), the memory sampler's largest resident sets were
 41,750 MB and 40,322 MB, and every other OpenROAD session stayed under 7.2 GB, on the 47.2 GiB machine without swap
 (`runs/signoff_1_2.rst`; release 1.1's run `signoff_1_1c` peaked at 40,695 and 39,754 MB; earlier runs in
-`runs/route_memory.rst` and the run records). Release 1.3's ECO router peaked at 40,490 MB on the trial base
+`runs/route_memory.rst` and the run records). Release 1.3's ECO router peaked at 40,490 and 40,808 MB in its two trials on release 1.2's base
 (`runs/eco_1_3_trial.rst`). `make signoff`, `signoff-base`, `route`, `eco` and `eco-layout` stop on a machine with
 less than 46 GiB (49,392 MB) of memory and swap together, 18 % above the largest router peak so far (41,765 MB).
 
@@ -123,7 +126,7 @@ less than 46 GiB (49,392 MB) of memory and swap together, 18 % above the largest
 
 CI runs `.ci/run`: the bench sign-off beside `make global-place`, the early sign-off, the floorplan and scan check
 and a four-state reset run (both also on a damaged input, which must fail), and the correlation search's test. All 8
-steps passed in 21 min 27 s on commit 5268021, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is
+steps passed in 17 min 14 s on commit e70a726, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is
 `signoff run signoff/binner.toml --only lock,design,bench`, and `+test=NAME` selects one run.
 
 ## Tools
