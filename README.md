@@ -67,6 +67,9 @@ C miss below, so `make layout-checks` fails and `make signoff` ends with make's 
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
   margin of 5 ps has to cover the difference; its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
+- Release 1.3's metal-only ECO judges its nets on placement estimates before routing, and its final stage reports
+  no slew, so a reroute that lands on thin metal is seen only by the sign-off command (as in its trial, where a
+  scan-enable leaf reached 0.57 ns; `runs/eco_1_3_trial.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated (specification, section Power).
 
 ## Releases 1.2 and 1.3
