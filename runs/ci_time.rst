@@ -175,4 +175,6 @@ d9e9832  8      18 min 39 s  records run ``signoff_1_1b`` (run as 6c3afa1, the
 4ea73d0  8      12 min 42 s  beside that trial's sign-off command
 e70a726  8      17 min 14 s  release 1.2's record (run ``signoff_1_2``); beside
                              the ECO trial's sign-off command (8 threads)
+cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
+                             near leaf; nothing else ran beside it
 =======  =====  ===========  ==================================================
