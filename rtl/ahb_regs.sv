@@ -2,7 +2,8 @@
 // Every address phase is sampled in flops without reset together with the reset itself, and the
 // response for its data phase is decided there and held in the readyout and response flops. A
 // COMMAND write takes one wait state so that a word with both command bits set can still be
-// answered with ERROR from a flop. Status and counters are read from the last status snapshot.
+// answered with ERROR from a flop. Status and counters are read from the last status snapshot, and
+// IRQ_STATUS.DROP is set when OVERFLOW rises from one snapshot to the next.
 
 module ahb_regs (
   input  logic         clk,
@@ -52,7 +53,7 @@ module ahb_regs (
 
   // Identification: the device code is fixed, and the revision byte comes from tie cells
   localparam logic [23:0] ID_DEVICE   = 24'h42494E;
-  localparam logic [7:0]  ID_REVISION = 8'h01;
+  localparam logic [7:0]  ID_REVISION = 8'h02;
 
   logic [4:0]  address_index;
   logic [7:0]  id_revision;
@@ -82,10 +83,12 @@ module ahb_regs (
   logic        command_start_q;
   logic        command_flush_q;
 
-  logic [3:0]  irq_status_q;
-  logic [3:0]  irq_enable_q;
-  logic [3:0]  irq_set;
+  logic [4:0]  irq_status_q;
+  logic [4:0]  irq_enable_q;
+  logic [4:0]  irq_set;
   logic        snapshot_seen_q;
+  logic        overflow_last_q;
+  logic        overflow_rise;
   logic        done_toggle_q;
   logic        frame_done;
 
@@ -205,20 +208,31 @@ module ahb_regs (
       done_toggle_q <= status_word[4];
   end
 
+  // A rise of OVERFLOW counts only against a snapshot that arrived after both resets
+  assign overflow_rise = status_valid && snapshot_seen_q && status_word[5] && !overflow_last_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      overflow_last_q <= 1'b0;
+    else if (status_valid)
+      overflow_last_q <= status_word[5];
+  end
+
   // Interrupts, a new event wins over a clear in the same cycle
-  assign irq_set = {frame_done && status_word[6], frame_done && status_word[5], command_done && command_refused, frame_done};
+  assign irq_set = {overflow_rise, frame_done && status_word[6], frame_done && status_word[5],
+                    command_done && command_refused, frame_done};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_status_q <= 4'd0;
-      irq_enable_q <= 4'd0;
+      irq_status_q <= 5'd0;
+      irq_enable_q <= 5'd0;
     end else begin
       if (write_done && (phase_index_q == INDEX_IRQ_STATUS))
-        irq_status_q <= (irq_status_q & ~ahb_wdata[3:0]) | irq_set;
+        irq_status_q <= (irq_status_q & ~ahb_wdata[4:0]) | irq_set;
       else
         irq_status_q <= irq_status_q | irq_set;
       if (write_done && (phase_index_q == INDEX_IRQ_ENABLE))
-        irq_enable_q <= ahb_wdata[3:0];
+        irq_enable_q <= ahb_wdata[4:0];
     end
   end
 
@@ -241,8 +255,8 @@ module ahb_regs (
     case (phase_index_q)
       INDEX_ID:          read_value = {ID_DEVICE, id_revision};
       INDEX_STATUS:      read_value = status_value;
-      INDEX_IRQ_STATUS:  read_value = {28'd0, irq_status_q};
-      INDEX_IRQ_ENABLE:  read_value = {28'd0, irq_enable_q};
+      INDEX_IRQ_STATUS:  read_value = {27'd0, irq_status_q};
+      INDEX_IRQ_ENABLE:  read_value = {27'd0, irq_enable_q};
       INDEX_GRID:        read_value = {9'd0, grid_height_q, 9'd0, grid_width_q};
       INDEX_POOL_LO:     read_value = {pool_base_q[31:6], 6'd0};
       INDEX_POOL_HI:     read_value = {24'd0, pool_base_q[39:32]};

@@ -978,6 +978,7 @@ module binner_tb;
   endfunction
 
   `include "binner_tests.svh"
+  `include "drop_tests.svh"
 
   // Run selection. Each run sits in its own process to keep the generated code of each one small.
   string test_names [12] = '{"workload", "sprites", "large", "axi", "exhaustion", "geometry", "frames", "ahb_errors", "commands", "reset_core", "reset_fabric", "reset_min"};
@@ -1083,6 +1084,7 @@ module binner_tb;
     if (selected == 0)
       abort($sformatf("unknown test %s", test));
     wait (test_finished);
+    run_drop_tests(test);
     finish_bench();
   end
 

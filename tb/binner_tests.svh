@@ -444,7 +444,7 @@ task automatic test_commands();
   wait_idle("clear walk");
 
   // Register file
-  expect_register(REG_ID, 32'h42494E01, "ID");
+  expect_register(REG_ID, 32'h42494E02, "ID");
   expect_register(REG_COMMAND, 32'h0, "COMMAND");
   ahb_access(1'b0, 12'h044, 32'h0, 3'd2, value, first_response);
   if (first_response !== 1'b1)
@@ -827,7 +827,7 @@ task automatic test_reset_fabric();
   #(DRIVE_SKEW_NS);
   fabric_rst_n = 1'b1;
   ahb_access(1'b0, REG_ID, 32'h0, 3'd2, value, response);
-  if (response !== 1'b0 || value !== 32'h42494E01)
+  if (response !== 1'b0 || value !== 32'h42494E02)
     fail($sformatf("ID read in the first cycle after fabric reset in test mode gave %h (%0d)", value, response));
   wait_fabric_cycles(4);
   test_mode = 1'b0;
@@ -901,7 +901,7 @@ task automatic test_reset_min();
   start_unwanted(small_id, 300, "after both resets");
   ahb_access(1'b0, REG_ID, 32'h0, 3'd2, value, response);
   wait_prims();
-  if (response == 1'b0 && value != 32'h42494E01)
+  if (response == 1'b0 && value != 32'h42494E02)
     fail($sformatf("ID read in the first cycle after reset gave %h with OKAY", value));
   recover_from_core_reset("after both resets");
   run_frame(small_id, case_size[small_id]);
