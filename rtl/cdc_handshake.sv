@@ -3,6 +3,9 @@
 // when the synchronized request rises, shows it for one cycle and returns a response with the
 // acknowledge. The source also watches the destination reset and drops an open request when it
 // sees it, so a destination reset never leaves a request behind that fires once it is released.
+// The source's done event comes in the cycle in which the fall of the acknowledge has crossed back,
+// and its busy output falls at the edge that ends that cycle, so that an event raised from done and
+// the fall of busy happen at the same edge.
 
 module cdc_handshake #(
   parameter int DATA_WIDTH     = 1,
@@ -31,6 +34,8 @@ module cdc_handshake #(
   logic                      acknowledge_sync;
   logic                      launch;
   logic                      complete;
+  logic                      handshake_busy;
+  logic                      done_pending_q;
   logic                      arrive;
   logic [DATA_WIDTH-1:0]     held_data;
   logic [RESPONSE_WIDTH-1:0] response_q;
@@ -51,16 +56,22 @@ module cdc_handshake #(
     .q  (src_peer_reset)
   );
 
-  assign src_busy = request_q || acknowledge_sync;
-  assign launch   = src_valid && !src_rst && !src_busy && !src_peer_reset;
-  assign complete = request_q && acknowledge_sync;
+  // A new request may start as soon as the acknowledge has fallen; the done event's cycle only holds busy
+  assign handshake_busy = request_q || acknowledge_sync;
+  assign src_busy       = handshake_busy || done_pending_q;
+  assign launch         = src_valid && !src_rst && !handshake_busy && !src_peer_reset;
+  assign complete       = request_q && acknowledge_sync;
+  assign src_done       = done_pending_q && !acknowledge_sync;
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
-      request_q <= 1'b0;
-      src_done  <= 1'b0;
+      request_q      <= 1'b0;
+      done_pending_q <= 1'b0;
     end else begin
-      src_done <= complete;
+      if (complete)
+        done_pending_q <= 1'b1;
+      else if (!acknowledge_sync)
+        done_pending_q <= 1'b0;
       if (launch)
         request_q <= 1'b1;
       else if (complete || src_peer_reset)

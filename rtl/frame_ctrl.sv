@@ -281,7 +281,9 @@ module frame_ctrl
         prims      <= prims + 32'(prim_q);
         appends    <= appends + 32'(append_sum);
         dropped    <= dropped + 32'(drop_sum);
-        axi_errors <= axi_errors + 16'(b_error_q);
+        if (axi_errors != 16'hFFFF) begin
+          axi_errors <= axi_errors + 16'(b_error_q);
+        end
         if (|drop_q) begin
           status_overflow <= 1'b1;
         end
