@@ -586,8 +586,10 @@ task automatic test_commands();
   send_prims(id, case_size[id] - 80);
 
   // FLUSH and START while the flush runs are refused, and the frame still completes
+  // FLUSHING comes with a snapshot, which may arrive up to 16 fabric cycles after COMMAND_BUSY falls
   write_register(REG_COMMAND, 32'h2);
   wait_status(STATUS_COMMAND_BUSY, 1'b0, 100, "FLUSH");
+  wait_fabric_cycles(16);
   read_register(REG_STATUS, status);
   if (status[3:0] != 4'b0100)
     fail($sformatf("STATUS %h after FLUSH, expected flushing", status));
