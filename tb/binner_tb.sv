@@ -314,6 +314,15 @@ module binner_tb;
   logic        ahb_result_response [2];
   real         ahb_result_time;
 
+  // Back-to-back transfers, each address phase in the data phase of the one before
+  localparam int BURST_MAX = 64;
+  int          ahb_burst_count = 0;
+  bit          ahb_burst_write [BURST_MAX];
+  logic [11:0] ahb_burst_address [BURST_MAX];
+  logic [31:0] ahb_burst_data [BURST_MAX];
+  logic [31:0] ahb_burst_read_data [BURST_MAX];
+  logic        ahb_burst_response [BURST_MAX];
+
   initial begin : ahb_master
     forever begin
       wait (ahb_go);
@@ -328,6 +337,29 @@ module binner_tb;
         ahb_addr = 12'h0;
         ahb_wait_ready();
         other_sel = 1'b0;
+      end
+      if (ahb_burst_count > 0) begin
+        ahb_sel = 1'b1;
+        ahb_trans = 2'b10;
+        ahb_size = 3'd2;
+        for (int i = 0; i <= ahb_burst_count; i++) begin
+          if (i < ahb_burst_count) begin
+            ahb_addr = ahb_burst_address[i];
+            ahb_write = ahb_burst_write[i];
+          end else begin
+            ahb_sel = 1'b0;
+            ahb_trans = 2'b00;
+          end
+          if (i > 0)
+            ahb_wdata = ahb_burst_write[i - 1] ? ahb_burst_data[i - 1] : 32'h0;
+          ahb_wait_ready();
+          if (i > 0) begin
+            ahb_burst_read_data[i - 1] = ahb_edge_data;
+            ahb_burst_response[i - 1] = ahb_edge_response;
+          end
+        end
+        ahb_done = 1'b1;
+        continue;
       end
       ahb_sel = 1'b1;
       ahb_trans = ahb_request_trans;
@@ -416,6 +448,13 @@ module binner_tb;
     ahb_call(1'b1);
     first_response = ahb_result_response[0];
     second_response = ahb_result_response[1];
+  endtask
+
+  // The caller fills the burst arrays after its claim
+  task automatic ahb_burst(input int count);
+    ahb_burst_count = count;
+    ahb_call(1'b0);
+    ahb_burst_count = 0;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -777,6 +816,7 @@ module binner_tb;
     longint unsigned stored = 0;
     longint unsigned dropped = 0;
     int links = 0;
+    int errors;
     logic [31:0] value;
     logic [31:0] status;
 
@@ -891,7 +931,8 @@ module binner_tb;
     expect_register(REG_PRIMS, 32'(frame_accepted), "PRIMS");
     expect_register(REG_APPENDS, 32'(stored), "APPENDS");
     expect_register(REG_DROPPED, 32'(dropped), "DROPPED");
-    expect_register(REG_AXI_ERRORS, 32'(l2.errors_sent - errors_at_start), "AXI_ERRORS");
+    errors = l2.errors_sent - errors_at_start;
+    expect_register(REG_AXI_ERRORS, (errors > 32'hffff) ? 32'hffff : 32'(errors), "AXI_ERRORS");
     read_register(REG_BLOCKS, value);
     if (value[23:0] != 24'(((HEAD_BLOCKS + links + 8) < frame_pool_blocks) ? HEAD_BLOCKS + links + 8
                                                                               : frame_pool_blocks))
@@ -1006,6 +1047,7 @@ module binner_tb;
   initial begin : run_axi
     wait (selected == 4);
     test_axi();
+    test_axi_error_limit();
     test_finished = 1'b1;
   end
 
@@ -1040,6 +1082,7 @@ module binner_tb;
   initial begin : run_commands
     wait (selected == 9);
     test_commands();
+    test_refused_timing();
     test_finished = 1'b1;
   end
 

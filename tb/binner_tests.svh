@@ -165,6 +165,64 @@ task automatic test_axi();
   flush_frame();
 endtask
 
+// AXI_ERRORS stops at 0xFFFF. Every primitive covers the whole of a 4 x 2 grid, one bin in each
+// bank, so the write channel sets the pace at about one beat a cycle, and 32,600 of them give
+// 69,552 pool beats and 512 header beats, every one answered SLVERR, DECERR or EXOKAY in turn.
+task automatic add_full_grid_case(output int id);
+  logic [127:0] word;
+  id = find_case("full_grid");
+  if (id >= 0)
+    return;
+  id = case_count;
+  case_count++;
+  case_name[id] = "full_grid";
+  case_width[id] = 4;
+  case_height[id] = 2;
+  case_size[id] = 1;
+  case_first[id] = case_words.size();
+
+  // Vertices at (-64, -64), (1024, -64) and (-64, 1024) pixels, 4 fraction bits
+  word = '0;
+  word[15:0] = 16'hfc00;
+  word[31:16] = 16'hfc00;
+  word[47:32] = 16'h4000;
+  word[63:48] = 16'hfc00;
+  word[79:64] = 16'hfc00;
+  word[95:80] = 16'h4000;
+  case_words.push_back(word);
+  case_bin_start.push_back(case_bins.size());
+  case_bin_count.push_back(8);
+  for (int b = 0; b < 8; b++)
+    case_bins.push_back(b);
+endtask
+
+task automatic test_axi_error_limit();
+  int id;
+  int sent;
+  logic [31:0] errors;
+  logic [31:0] status;
+  add_full_grid_case(id);
+  wait_idle("before axi_error_limit");
+  restore_l2();
+  l2.error_interval = 1;
+  setup_frame(id, POOL_BASE, HEAD_BLOCKS + 24576, HDR_BASE, ATTRIBUTES);
+  start_frame();
+  send_prims(id, 32600);
+  write_register(REG_COMMAND, 32'h2);
+  finish_frame(IRQ_DONE | IRQ_AXI_ERROR);
+  sent = l2.errors_sent - errors_at_start;
+  restore_l2();
+
+  read_register(REG_AXI_ERRORS, errors);
+  if (sent <= 32'hffff || errors !== 32'hffff)
+    fail($sformatf("axi_error_limit: AXI_ERRORS reads %h after %0d error responses", errors, sent));
+  read_register(REG_STATUS, status);
+  if (!status[STATUS_AXI_ERROR])
+    fail($sformatf("axi_error_limit: STATUS %h has no AXI_ERROR", status));
+  $display("axi_error_limit: %0d error responses in one frame, AXI_ERRORS %h, STATUS %h, IRQ_STATUS %h at DONE", sent,
+           errors, status, check_irq_status);
+endtask
+
 // Pool exhaustion
 task automatic test_exhaustion();
   int id;
@@ -597,6 +655,83 @@ task automatic test_commands();
   wait_status(STATUS_COMMAND_BUSY, 1'b0, 100, "FLUSH during the flush");
   write_register(REG_COMMAND, 32'h1);
   finish_frame(IRQ_DONE | IRQ_REFUSED);
+endtask
+
+// A refused command sets REFUSED at the fabric edge at which COMMAND_BUSY falls. The command write
+// is followed at once by reads of STATUS and IRQ_STATUS in turn, one a fabric cycle, so no read
+// may show REFUSED while a later one shows COMMAND_BUSY, or the reverse. Reads one a cycle cannot
+// tell a single cycle between the two, and each command is sent twice, once with STATUS read first
+// and once with IRQ_STATUS first, so that a gap of two cycles is seen whichever comes first.
+task automatic expect_refused_with_busy(input logic [31:0] command, input bit status_first, input string what);
+  localparam int READS = 48;
+  bit refused_seen = 1'b0;
+  bit busy_fallen = 1'b0;
+  int reads_after = 0;
+  string read_values = "";
+  write_register(REG_IRQ_STATUS, 32'h1f);
+  ahb_claim();
+  ahb_burst_write[0] = 1'b1;
+  ahb_burst_address[0] = REG_COMMAND;
+  ahb_burst_data[0] = command;
+  for (int i = 1; i <= READS; i++) begin
+    ahb_burst_write[i] = 1'b0;
+    ahb_burst_address[i] = ((i % 2 == 1) == status_first) ? REG_STATUS : REG_IRQ_STATUS;
+  end
+  ahb_burst(READS + 1);
+  if (ahb_burst_response[0] !== 1'b0)
+    fail($sformatf("%s: COMMAND write answered ERROR", what));
+
+  for (int i = 1; i <= READS; i++) begin
+    logic [31:0] value = ahb_burst_read_data[i];
+    string name = (ahb_burst_address[i] == REG_STATUS) ? "STATUS" : "IRQ_STATUS";
+    if (ahb_burst_response[i] !== 1'b0)
+      fail($sformatf("%s: read %0d answered ERROR", what, i));
+    if (i <= 12)
+      read_values = {read_values, $sformatf(" %s %h", name, value[7:0])};
+    if (ahb_burst_address[i] == REG_STATUS) begin
+      if (i <= 2 && !value[STATUS_COMMAND_BUSY])
+        fail($sformatf("%s: STATUS %h in the transfer after the COMMAND write has no COMMAND_BUSY", what, value));
+      if (refused_seen && value[STATUS_COMMAND_BUSY])
+        fail($sformatf("%s: STATUS read %0d shows COMMAND_BUSY after a read of REFUSED", what, i));
+      if (!value[STATUS_COMMAND_BUSY])
+        busy_fallen = 1'b1;
+    end else begin
+      if (busy_fallen && !(value & IRQ_REFUSED))
+        fail($sformatf("%s: IRQ_STATUS read %0d shows no REFUSED after COMMAND_BUSY fell", what, i));
+      if (value & IRQ_DONE)
+        fail($sformatf("%s: DONE set by a refused command", what));
+      if (value & IRQ_REFUSED)
+        refused_seen = 1'b1;
+    end
+    if (refused_seen && busy_fallen)
+      reads_after++;
+  end
+  $display("%s:%s", what, read_values);
+  if (reads_after < 4)
+    fail($sformatf("%s: REFUSED %0d and COMMAND_BUSY fallen %0d within %0d reads", what, refused_seen, busy_fallen,
+                   READS));
+  write_register(REG_IRQ_STATUS, IRQ_REFUSED);
+endtask
+
+task automatic test_refused_timing();
+  int id;
+  load_case("small", id);
+  wait_idle("before refused_timing");
+  expect_refused_with_busy(32'h2, 1'b1, "refused_timing: FLUSH while idle");
+  expect_refused_with_busy(32'h2, 1'b0, "refused_timing: FLUSH while idle");
+
+  write_register(REG_GRID, {9'd0, 7'd34, 9'd0, 7'd64});
+  expect_refused_with_busy(32'h1, 1'b1, "refused_timing: START on a 64 x 34 grid");
+  expect_refused_with_busy(32'h1, 1'b0, "refused_timing: START on a 64 x 34 grid");
+
+  setup_frame(id, POOL_BASE, LARGE_POOL, HDR_BASE, ATTRIBUTES);
+  start_frame();
+  wait_status(STATUS_COMMAND_BUSY, 1'b0, 100, "start");
+  send_prims(id, 20);
+  expect_refused_with_busy(32'h1, 1'b1, "refused_timing: START during a frame");
+  expect_refused_with_busy(32'h1, 1'b0, "refused_timing: START during a frame");
+  send_prims(id, case_size[id] - 20);
+  flush_frame();
 endtask
 
 // Core reset alone

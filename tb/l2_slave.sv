@@ -115,7 +115,11 @@ module l2_slave (
     paired++;
     if (error_interval != 0 && paired % longint'(error_interval) == 0) begin
       errors_sent++;
-      return (errors_sent % 2 == 1) ? 2'b10 : 2'b11;
+      case (errors_sent % 3)
+        1: return 2'b10;
+        2: return 2'b11;
+        default: return 2'b01;
+      endcase
     end
     return 2'b00;
   endfunction
