@@ -106,14 +106,9 @@ include flow/late.mk
 # Global placement alone, for the landing checks
 include flow/ci.mk
 
-# Release 1.3's metal-only ECO on the release 1.2 base
-include flow/metal_eco.mk
-
-# Release 1.3 sources, patched into a copy
-include flow/eco.mk
-
 # Sign-off: the command beside the project's own layout checks and the read-back of the hand-off views
-# Both parts always run, so that every miss is reported, and the target fails if either fails.
+# Both parts always run, so that every miss is reported, and the target fails if either fails. The base's
+# fingerprint is written first, for the release record and for a later metal-only ECO on this base.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -123,7 +118,7 @@ SIGNOFF_FLAGS ?=
 # 41,173 MB, against 47,145 MB when it shared the session with the timing data. The limit leaves about 10 %
 # above the larger peak.
 ROUTE_MEMORY_GIB := 46
-ifneq ($(filter signoff signoff-base route eco eco-layout,$(MAKECMDGOALS)),)
+ifneq ($(filter signoff route eco,$(MAKECMDGOALS)),)
   MACHINE_MEMORY_GIB := $(shell awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo)
   ifeq ($(shell [ "$(MACHINE_MEMORY_GIB)" -ge $(ROUTE_MEMORY_GIB) ] 2>/dev/null && echo ok),)
     $(error this machine has $(MACHINE_MEMORY_GIB) GiB of memory and swap together, and the detailed router needs \
@@ -131,8 +126,7 @@ ifneq ($(filter signoff signoff-base route eco eco-layout,$(MAKECMDGOALS)),)
   endif
 endif
 
-# Release 1.2's sign-off of its own base, as that release ran it
-signoff-base: handoff
+signoff: handoff
 	@mkdir -p $(LOGS)
 	$(MAKE) fingerprint
 	status=0; \
@@ -142,24 +136,6 @@ signoff-base: handoff
 	wait $$own || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	tail -n 30 $(LOGS)/handoff_check.log; \
-	exit $$status
-
-# Release 1.3's sign-off: the release 1.2 base is rebuilt from this tree and held to its committed fingerprint
-# before the metal-only ECO is applied; then the ECO's own checks and hand-off views run beside the command on
-# the ECO's configuration.
-BASE_FINGERPRINT_1_2 := runs/base_fingerprint_1_2
-
-signoff: $(RESULTS)/6_final.gds
-	@mkdir -p $(LOGS) $(ECO_LOGS)
-	$(MAKE) fingerprint-check BASE_FINGERPRINT=$(BASE_FINGERPRINT_1_2)
-	$(MAKE) eco-rtl eco-synth eco-layout
-	status=0; \
-	{ $(MAKE) eco-checks > $(ECO_LOGS)/layout_checks.log 2>&1; checks=$$?; \
-	  $(MAKE) eco-handoff > $(ECO_LOGS)/handoff_check.log 2>&1 && exit $$checks; } & own=$$!; \
-	signoff run signoff/binner_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$own || status=1; \
-	cat $(ECO_LOGS)/layout_checks.log; \
-	tail -n 30 $(ECO_LOGS)/handoff_check.log; \
 	exit $$status
 
 # Each RTL unit alone, for trial synthesis while the top is written
