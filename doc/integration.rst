@@ -83,17 +83,19 @@ any time without a clock. We release them inside the block through two-flop
 synchronizers. The two resets are independent, so either may be asserted
 alone and no order between them is needed.
 
-===================  ===========  =====================================================
-reset                minimum      what must go with it
-===================  ===========  =====================================================
-``core_rst_n``       10 ns low    the L2 side of the AXI port, asserted with it and
-                                  released no later than it
-``fabric_rst_n``     10 ns low    nothing outside the block
-===================  ===========  =====================================================
+===================  ==================================  =====================================================
+reset                minimum low time                    what must go with it
+===================  ==================================  =====================================================
+``core_rst_n``       10 ns or four cycles of the slower  the L2 side of the AXI port, asserted with it and
+                     clock, whichever is longer          released no later than it
+``fabric_rst_n``     10 ns or four cycles of the slower  nothing outside the block
+                     clock, whichever is longer
+===================  ==================================  =====================================================
 
-We ask for four fabric cycles: two for the other domain's synchronizer to
-see the reset, one for the command handshake to return to idle, and one of
-margin.
+The four cycles are two for the other domain's synchronizer to see the reset,
+one for the command handshake to return to idle, and one of margin. With a
+slow fabric clock a 10 ns core reset alone could end before the fabric side
+has seen it.
 
 The L2 side of the AXI port must be reset with ``core_rst_n``, because a core
 reset drops every write that the block has outstanding, including one cut
@@ -267,19 +269,28 @@ before the flush, with the AXI slave ready every cycle:
 =====================================================  ============  ==========
 figure                                                 required      measured
 =====================================================  ============  ==========
-appends per 1,000 core cycles, workload                at least      3,000
-                                                       3,000
+appends per 1,000 core cycles, workload: 420 corner    at least      3,000
+triangles of 4 to 10 px, four at each inner tile       3,000
+corner of a 16 x 8 tile region in strip order,
+sent 5 times
 primitives per 1,000 core cycles, workload             at least      1,000
                                                        1,000
 W beats per 1,000 core cycles, workload                at least 750  805
-appends per 1,000 cycles, 64 px sprite stack           at least      3,284
-                                                       3,000
-appends per 1,000 cycles, 5 x 3 tile sprite stack      at least      3,550
-                                                       3,000
-appends per 1,000 cycles, quad mesh                    at least      3,464
-                                                       3,000
-appends per 1,000 cycles, full-screen triangle         reported      2,356
-appends per 1,000 cycles, long slivers                 reported      1,933
+appends per 1,000 cycles, 64 px sprite stack: a        at least      3,284
+64 x 64 px quad (two triangles) at (330, 330) px on    3,000
+3 x 3 tiles, sent 500 times
+appends per 1,000 cycles, 5 x 3 tile sprite stack: a   at least      3,550
+152 x 88 px quad at (4, 4) px on 5 x 3 tiles, sent     3,000
+500 times
+appends per 1,000 cycles, quad mesh: 14 x 8 quads of   at least      3,464
+64 px from (16, 16) px, row by row, two triangles      3,000
+each, the mesh sent 4 times
+appends per 1,000 cycles, full-screen triangle: one    reported      2,356
+triangle over the whole coordinate range and a
+1920 x 1080 px quad at the origin, sent twice
+appends per 1,000 cycles, long slivers: a 3 px wide    reported      1,933
+triangle from (100, 100) to (612, 612) px, sent 64
+times
 cycles from acceptance to ``axi_awvalid`` and          reported      15
 ``axi_wvalid`` of the first beat
 =====================================================  ============  ==========
@@ -287,8 +298,10 @@ cycles from acceptance to ``axi_awvalid`` and          reported      15
 From acceptance of a primitive to the first write of its bin word takes 11
 core cycles against the limit of 15 (bench run ``test=frames``). The flush
 path to the AXI valids adds 4. The write channel then carries 0.80 beats a
-cycle, and 128 outstanding writes cover an L2 write response time of up to
-160 core cycles at that rate (128 / 0.80). A longer response time lowers the rate.
+cycle, and 128 outstanding writes cover a B response up to 157 core cycles
+after its AW handshake at that rate, because a write holds its slot from the
+edge that loads the AW output register, one before its AW handshake, until two
+edges after its B handshake. A longer response time lowers the rate.
 
 Hand-off views
 --------------

@@ -106,7 +106,7 @@ the usual valid/ready rule works unchanged. ``prim_ready`` comes from a flop
 and does not depend on ``prim_valid``. It is low from reset until the core
 takes a START, during the spare-block refill that follows it, from a FLUSH
 until the next START, whenever the input queue is full, and while the core
-is in reset.
+is in reset, and at no other time.
 
 ==========  ==========  ===============================================
 bits        field       meaning
@@ -297,8 +297,10 @@ bits set can still be answered with ERROR. A transfer
 with ``ahb_size`` other than 3'b010, ``ahb_addr[1:0]`` other than 0, an
 offset that is not in the table, or one of the conditions under Commands,
 gets the two-cycle ERROR response (``ahb_readyout`` low and ``ahb_resp`` high
-in the first cycle, both high in the second) and changes nothing. Read data
-of an ERROR response is 0. A write to a read-only register is ignored with
+in the first cycle, both high in the second) and changes nothing. A COMMAND
+write refused because COMMAND_BUSY or CORE_IN_RESET is set gets the two-cycle
+ERROR at once, and one with both command bits set gets the wait state and then
+the two-cycle ERROR. Read data of an ERROR response is 0. A write to a read-only register is ignored with
 OKAY, and unused bits read 0.
 
 A write takes effect at the end of its data phase, so a read in the next
@@ -308,7 +310,8 @@ transfer returns the new value.
 offset      name          access  reset       fields
 ==========  ============  ======  ==========  ==========================================
 0x00        ID            RO      --          release and revision, section ID
-0x04        COMMAND       WO      --          [0] START, [1] FLUSH, reads 0
+0x04        COMMAND       WO      --          [0] START, [1] FLUSH, bits 31:2
+                                              ignored, reads 0
 0x08        STATUS        RO      0           state and flags, below
 0x0C        IRQ_STATUS    RW1C    0           [0] DONE, [1] REFUSED, [2] OVERFLOW,
                                               [3] AXI_ERROR, [4] DROP (from release 1.3)
@@ -367,8 +370,12 @@ bit    name            set while
 7      CORE_IN_RESET   the core is in reset
 =====  ==============  ==========================================================
 
-Once a snapshot has arrived, exactly one of bits 3:0 is set. While
-CORE_IN_RESET is set, bits 3:0, 5 and 6 have no meaning. COMMAND_BUSY and CORE_IN_RESET are kept in
+From a reset of either domain until the first snapshot after it arrives,
+bits 3:0, 5 and 6 and the counters read 0. After a core reset that snapshot
+arrives within one core cycle and four fabric cycles of CORE_IN_RESET
+clearing, and after a fabric reset within three core cycles and seven fabric
+cycles of ``fabric_rst_n`` rising. From then on exactly one of bits 3:0 is
+set. While CORE_IN_RESET is set, bits 3:0, 5 and 6 have no meaning. COMMAND_BUSY and CORE_IN_RESET are kept in
 the fabric domain. The other STATUS bits and the counters come from a
 snapshot of the core that crosses continuously. Every value of one snapshot
 is from the same core cycle, and each one reaches the registers within 16
@@ -420,6 +427,23 @@ falls. A normal frame is START, primitives, FLUSH and DONE, and software may
 prepare the next frame's set-up registers at any time while no command is
 crossing. The core works only from the copy taken at START.
 
+Software can tell a lost command or DONE from a late one by these bounds, in
+cycles of each clock counted as in section Pool exhaustion:
+
+=======================================  ==============================  ==============================
+event                                    from                            at most
+=======================================  ==============================  ==============================
+the core takes the command               end of the COMMAND write's      1 fabric and 4 core cycles
+                                         data phase
+COMMAND_BUSY clears, REFUSED set if the  end of the COMMAND write's      14 fabric and 6 core cycles
+command was refused                      data phase
+CORE_IN_RESET clears                     rise of ``core_rst_n``          4 core and 5 fabric cycles
+the core is done with a frame            last B response of the frame    8 core cycles
+DONE set                                 the core being done             14.5 fabric cycles, like any
+                                                                         snapshot (section Pool
+                                                                         exhaustion)
+=======================================  ==============================  ==============================
+
 The following writes get ERROR and change nothing:
 
 - COMMAND or a set-up register while COMMAND_BUSY is set. This includes the
@@ -434,7 +458,8 @@ Interrupt
 IRQ_STATUS.DONE, OVERFLOW and AXI_ERROR are set together when a frame
 completes, OVERFLOW and AXI_ERROR only if the frame had that fault. The
 snapshot that sets DONE carries the final counters and flags. REFUSED is set
-when a refused command is acknowledged. Writing 1 to a bit clears it, and a
+in the fabric cycle in which the refused command's COMMAND_BUSY falls
+(section Commands). Writing 1 to a bit clears it, and a
 set in the same cycle as the clear wins. ``irq`` is high while any bit is set
 in both IRQ_STATUS and IRQ_ENABLE, and follows them within one fabric cycle.
 A reset of either domain never sets an IRQ_STATUS bit by itself.
@@ -539,7 +564,9 @@ Resets
 ------
 
 Both resets are asserted low, asynchronously, and are released inside the
-block by two-flop synchronizers. Each must be held for at least 10 ns. In
+block by two-flop synchronizers. Each must be held for at least 10 ns and
+for at least four cycles of the slower of the two clocks, whichever is
+longer. In
 test mode the synchronizers are bypassed and the reset pins act directly.
 As soon as a reset is asserted, the ports behind it stop taking transfers:
 ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` fall with
@@ -572,13 +599,18 @@ Ports during and just after a reset:
   cycle after the reset is not accepted.
 - AXI port. Nothing is issued during core reset, and after it nothing is
   issued until the first full beat of a new frame. ``axi_bready`` is high
-  from the first edge after the release.
+  from the second ``core_clk`` edge after ``core_rst_n`` rises, when the
+  synchronizer releases.
 - AHB port. A transfer whose address phase is sampled while the fabric is in
   reset gets ERROR. After ``fabric_rst_n`` rises, the first two fabric edges
   always give ERROR, the third gives ERROR or OKAY depending on where the rise
-  fell in the clock cycle, and from the fourth transfers are served.
+  fell in the clock cycle, and from the fourth transfers are served. A
+  transfer whose data phase is under way when ``fabric_rst_n`` falls
+  completes within two fabric edges with OKAY or ERROR and changes nothing,
+  and its read data have no meaning. A COMMAND write cut so follows the row
+  "fabric reset during a START" of section Requests that meet.
   ``ahb_readyout`` is high in reset except in the first cycle of an ERROR
-  response. During core reset the registers are served, and only COMMAND
+  response and in a wait state that was under way when the reset fell. During core reset the registers are served, and only COMMAND
   gets ERROR. A START written just after a core reset ends is refused while
   the clear walk runs, so software waits for STATUS.IDLE.
 
@@ -597,7 +629,7 @@ taken, and becomes the reference. A frame's first drop therefore sets DROP
 when its OVERFLOW is set more than 8.23 ns after the rise, never when it is
 set less than 4.70 ns after the rise or before it, and may set DROP or not
 in between, both being correct. The minimum reset lengths above also cover
-DROP, because a core reset of 10 ns always shows as CORE_IN_RESET in the
+DROP, because a core reset of that length shows as CORE_IN_RESET in the
 fabric domain.
 
 ======================  =============================  ==================================================

@@ -222,7 +222,8 @@ only when the core is idle and the grid is legal. FLUSH is carried out while a
 frame runs, once its refill has ended. A FLUSH cannot reach the core during
 the refill (binner interface, section Commands), and the core would refuse
 it there. Any other command is refused. It is
-acknowledged, does nothing, and sets the refused bit in the interrupt status.
+acknowledged, does nothing, and sets the refused bit in the interrupt status
+at the fabric edge at which the command's busy flag falls.
 We refuse rather than hold it, so a START written during a frame never blocks
 the FLUSH behind it.
 
@@ -346,12 +347,21 @@ merged and written in the next, and then replaces the least recently used
 tail register. The compare against the four registers, the entry select and
 the fill increment of one hit use the merge result of the hit before, which
 is the one-cycle same-bin loop. A bank therefore takes a hit every cycle for
-a bin it holds and every second cycle otherwise.
+a bin it holds and every second cycle otherwise, except where held bins need
+a new block. The bank's single spare register is refilled at the edge after
+the one that takes it, so the bank links a new block at most every second
+cycle, and k held bins that need a new block in consecutive hits cost k - 1
+cycles. That still exceeds what the block needs, which is the last-written
+bin every cycle and a new bin every second cycle.
 
-We keep four tail registers because they hold the full rate when one
-primitive puts up to four bins in the same bank. For example, a stack of
-5 x 3 tile sprites puts three bins in bank 0 and still runs at one hit a
-cycle there.
+We keep four tail registers so that one primitive can put up to four bins in
+the same bank without a read. Single-tile primitives on two, three or four
+bins of bank 0 in turn, one offered every cycle with the write port always
+ready, run at 0.967, 0.957 and 0.950 hits a cycle, because the bins fill
+together and need their new blocks in consecutive hits. One bin alone runs
+at 1.000, and so do the same three bins when their needs for a new block
+fall apart. A stack of 5 x 3 tile sprites puts three bins in bank 0 and runs
+at 3,550 appends per 1,000 cycles, which is 0.71 hits a cycle in bank 0.
 
 Full beats go into the bank's two-entry flush FIFO; a full FIFO stalls the
 bank.
@@ -391,13 +401,24 @@ the flush walk.
 Throughput
 ----------
 
-We size the block for three appends a cycle. Across eight banks that is 0.375
-a bank, under the 0.5 that a bank takes when every hit is a new bin. Three
-appends a cycle are 96 payload bits, three quarters of the W channel. With the
-link word a block carries 15 entries in 16 words, so the channel carries 0.80
-beats a cycle. We allow 128 outstanding writes because at that rate they cover
-an L2 response time of up to 160 cycles. Header beats come only in the flush
-walk.
+We size the block for three appends a cycle, which the workload, the sprite
+stacks and the quad mesh meet. Across eight banks that is 0.375 a bank on
+average, under the 0.5 that a bank takes when every hit is a new bin, but
+random placement brings bursts larger than the hit FIFOs absorb, and the
+walker stops whenever one bank's FIFO holds more than four hits, to leave room
+for the hits in flight. Triangles of exactly three tiles at uniformly random
+places on a 60 x 34 grid, offered every cycle with the write port ready and
+responses after 20 to 60 cycles, run at 955 to 961 primitives (2,864 to 2,884
+appends) per 1,000 cycles. Random triangles of one to three tiles meet 1,000
+primitives.
+
+Three appends a cycle are 96 payload bits, three quarters of the W channel.
+With the link word a block carries 15 entries in 16 words, so the channel
+carries 0.80 beats a cycle. A write holds one of the 128 outstanding slots
+from the edge that loads the AW output register, one before its AW handshake,
+until two edges after its B handshake. At 0.80 beats a cycle the 128 slots
+therefore cover a B response up to 157 core cycles after the AW handshake.
+Header beats come only in the flush walk.
 
 The group count of a primitive is set by its clipped range, so a primitive
 whose clipped range fits one group (4 x 2 or 2 x 4) takes one walker cycle.
@@ -424,9 +445,11 @@ by the synchronizer output, so no port accepts a transfer while the logic
 behind it is in reset. In test mode the synchronizers pass the reset pin
 through.
 
-Each reset is at least 10 ns long. We size it as four fabric cycles: two for
-the other domain's synchronizer to see it, one for the handshake to return to
-idle, and one of margin. Core reset also restarts the clear walk, which then
+Each reset is at least 10 ns long and at least four cycles of the slower clock,
+whichever is longer: two cycles for the other domain's synchronizer to see it,
+one for the handshake to return to idle, and one of margin. The fabric side
+sees a core reset only through its two-flop synchronizer, so with a slow
+fabric clock a 10 ns core reset alone could end before it is seen. Core reset also restarts the clear walk, which then
 takes 256 cycles.
 
 What each reset does alone:
@@ -444,7 +467,10 @@ What each reset does alone:
   fabric reset gets an ERROR response.
 
 Commands cross to the core by a four-phase handshake whose data (the command
-and the set-up registers) is held while the request is up. Status returns by
+and the set-up registers) is held while the request is up. The source's done
+event, and with it REFUSED, comes in the fabric cycle in which the fall of the
+acknowledge has crossed back, and COMMAND_BUSY is held through that cycle, so
+that both change at the same edge. Status returns by
 a snapshot handshake that runs all the time. Each side also sees the other
 side's reset, so a reset of either domain alone returns both to idle without
 a spurious command.
