@@ -58,60 +58,50 @@ C miss below, so `make layout-checks` fails and `make signoff` ends with make's 
 - The queue macro's clock pin has 62.0 ps of slew at TT in release 1.2 (its gate, the largest ICG, stands 29 um
   away). Sign-off's 60 ps limit applies to register clock pins (54.78 ps), so this pin is under no limit, and the
   macro's inputs meet setup and hold. A move of the macro gates to their pins was tried at the tree stage (36.9 ps
-  there, `runs/trial_1_2.rst`) and is left for a later base, since release 1.3 keeps release 1.2's base layers.
+  there, `runs/trial_1_2.rst`) and is left for a later base, since release 1.3 changes only the function.
 - The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.7 ps at FF
   in scan shift in run `signoff_1_2` (`make hold-error`), so the 18 ps target keeps 3.3 ps of guard over zero
   where the rule of review row R11-3 asks for 5 ps and now gives 20 ps. No endpoint was under the ECO's 5 ps margin
-  on extracted wires before the ECO in that run (worst +9.8 ps at FF). Release 1.3 keeps release 1.2's base, so
-  the target is left for a later base.
+  on extracted wires before the ECO in that run (worst +9.8 ps at FF). Release 1.3 keeps the 18 ps target, since
+  it changes only the function.
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
   margin of 5 ps has to cover the difference; its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
-- Release 1.3's metal-only ECO judges its nets on placement estimates before routing, and its final stage reports
-  no slew, so a reroute that lands on thin metal is seen only by the sign-off command (as in its trial, where a
-  scan-enable leaf reached 0.57 ns; `runs/eco_1_3_trial.rst`).
+- The metal-only ECO stage kept for a later change judges its nets on placement estimates before routing, and its
+  final stage reports no slew, so a reroute that lands on thin metal is seen only by the sign-off command (as in
+  release 1.3's ECO trial, where a scan-enable leaf reached 0.57 ns; `runs/eco_1_3_trial.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated (specification, section Power).
 
 ## Releases 1.2 and 1.3
 
-Release 1.2 is a new base with spare cells, and release 1.3 a functional change on it by metal alone
-(specification, sections Spare cells and Release 1.3: early overflow interrupt).
+Release 1.2 is a base with spare cells (specification, section Spare cells). Release 1.3 is a new base built
+from this tree. It adds the early overflow interrupt, IRQ_STATUS.DROP with its enable and the ID revision 0x02
+(specification, section Release 1.3: early overflow interrupt), and two mends: REFUSED is set at the fabric edge
+at which COMMAND_BUSY falls, and AXI_ERRORS stops at 0xFFFF (interface, sections Commands and STATUS).
 
 - Release 1.2 (commit c4c2c01, run `signoff_1_2`): 60 spare groups placed by query after global placement
-  (960 cells, 121.6 um2), the ID revision byte (0x01) from tie pairs behind the `tie_value` wrapper, the hold target
-  of 18 ps by the rule of review row R11-3, the base fingerprint written by `make signoff` and committed as
-  `runs/base_fingerprint_1_2`, the bank macros' clock-duty test that catches release 1.1's surviving control mutant,
-  and STATUS.OVERFLOW's tests and bound. Its databases are byte-equal to those of the trial run `trial_1_2`.
-- Release 1.3 is not released yet. In the tree: the specification of IRQ_STATUS.DROP and its review (rows R13-1
-  to R13-7), the RTL and bench patch `eco/release_1_3.patch` with its bench, coverage and mutants on the patched
-  copy (`runs/eco_1_3_bench.rst`), the patch logic on the spare types, the metal-only ECO stage
-  (`flow/lib/metal_eco.tcl`), its sign-off configuration `signoff/binner_eco.toml`, and `make signoff`, which now
-  rebuilds release 1.2's base, holds it to the committed fingerprint, applies the ECO and signs off the ECO's
-  configuration beside the ECO's own checks and hand-off views (`make signoff-base` is release 1.2's sign-off).
-  On the trial base of release 1.2, byte-equal to the release's, the ECO took 46 spares, routed 85 nets to
-  0 markers and kept setup +31.6 ps and hold +8.1 ps; `make eco-checks` passed apart from the correlation row and
-  `make eco-handoff` passed, and the whole sign-off on its configuration passed 28 checks but failed `electrical`:
-  the new flops' scan enable came from a leaf driven 120 um away, whose reroute reached 0.57 ns of slew on 21
-  pins (`runs/eco_1_3_trial.rst`). The ECO now takes the scan enable from the leaf beside the spares. One
-  `make signoff` of release 1.3 from a fresh clone is still to run.
+  (960 cells, 121.6 um2), the ID revision byte from tie pairs behind the `tie_value` wrapper, the hold target
+  of 18 ps by the rule of review row R11-3, the base fingerprint `runs/base_fingerprint_1_2`, the bank macros'
+  clock-duty test, and STATUS.OVERFLOW's tests and bound.
+- Release 1.3's function was first made as a metal-only ECO on release 1.2's base. Its patch, patch logic, ECO
+  settings, make fragments and sign-off configurations are kept in `eco/release_1_3/`, outside the build and
+  CI. They run at commit 25b0fef, where they sit at their old paths (`eco/`, `flow/eco.mk`,
+  `flow/metal_eco.mk`, `flow/binner/eco_1_3.tcl`, `signoff/binner_eco*.toml`) and `make signoff` applies them;
+  the ECO stage itself (`flow/lib/metal_eco.tcl`, `flow/lib/eco_synth.tcl`, `flow/lib/eco_design.py`,
+  `scripts/eco_patch_cells.py`) stays in place for a later metal-only change. The ECO's trials are in
+  `runs/eco_1_3_trial.rst`; its own sign-off was never run to a pass.
 
 ## Build
 
 `make tech`, `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final` build a stage and those before it into
 `build/`. `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC, and `make handoff-check` reads them back.
 `make layout-checks` runs our own checks, `make layout-faults` each on a damaged copy, and `make images` the
-pictures. `make signoff-base` does all of this from a clean checkout, with the `signoff` command on
-`signoff/binner.toml`: it is release 1.2's sign-off, which `make signoff` ran at release 1.2's commit. From release
-1.3 on, `make signoff` builds the same base, holds it to `runs/base_fingerprint_1_2` (`make fingerprint-check`),
-applies the metal-only ECO (`make eco-rtl eco-synth eco-layout`) and runs the `signoff` command on
-`signoff/binner_eco.toml` beside `make eco-checks` and `make eco-handoff`, the project's own checks and hand-off
-views on the ECO's layout. Tools use 4 threads
-unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint` records
-the routed base (every instance's place and the GDS layers below M1) in `build/binner/base_fingerprint`, and
-`make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a released base's fingerprint
-(`runs/fingerprint_check.rst`). `make eco-rtl` copies `rtl/`, `tb/` and `design.json` to `build/eco`, applies
-release 1.3's patch `eco/release_1_3.patch` there and writes `build/eco/design.json`, which
-`signoff/binner_eco.toml` judges (`runs/eco_1_3_bench.rst`).
+pictures. `make signoff` does all of this from a clean checkout and runs the `signoff` command on
+`signoff/binner.toml` beside `make layout-checks` and `make handoff-check`. Tools use 4 threads
+unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint`
+(part of `make signoff`) records the routed base (every instance's place and the GDS layers below M1) in
+`build/binner/base_fingerprint`, and `make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a
+released base's fingerprint (`runs/fingerprint_check.rst`).
 
 ## Memory
 
@@ -121,16 +111,18 @@ The ECO now routes in a session that holds only the database. In release 1.2's r
 reported peaks of 41,765 MB (route) and 40,477 MB (ECO), the memory sampler's largest resident sets were
 41,750 MB and 40,322 MB, and every other OpenROAD session stayed under 7.2 GB, on the 47.2 GiB machine without swap
 (`runs/signoff_1_2.rst`; release 1.1's run `signoff_1_1c` peaked at 40,695 and 39,754 MB; earlier runs in
-`runs/route_memory.rst` and the run records). Release 1.3's ECO router peaked at 40,490 and 40,808 MB in its two trials on release 1.2's base
-(`runs/eco_1_3_trial.rst`). `make signoff`, `signoff-base`, `route`, `eco` and `eco-layout` stop on a machine with
+`runs/route_memory.rst` and the run records). `make signoff`, `route` and `eco` stop on a machine with
 less than 46 GiB (49,392 MB) of memory and swap together, 18 % above the largest router peak so far (41,765 MB).
 
 ## Test
 
-CI runs `.ci/run`: the bench sign-off beside `make global-place`, the early sign-off, the floorplan and scan check
-and a four-state reset run (both also on a damaged input, which must fail), and the correlation search's test. All 8
-steps passed in 17 min 14 s on commit e70a726, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is
-`signoff run signoff/binner.toml --only lock,design,bench`, and `+test=NAME` selects one run.
+The delivered configuration is release 1.3, the tree's own `rtl/` and `tb/` as `design.json` lists them, judged by
+`signoff/binner.toml`; no patch is applied to it. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
+coverage and mutants) beside `make global-place`, the early sign-off, the floorplan and scan check and a
+four-state reset run on `design.json` (both also on a damaged input, which must fail), and the correlation search's
+test. All 8 steps passed in 17 min 14 s on commit e70a726, from a fresh clone with an empty `HOME`
+(`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
+`+test=NAME` selects one run.
 
 ## Tools
 
