@@ -350,8 +350,7 @@ release         revision  ID reads
 ==============  ========  ==========
 
 From release 1.2 the revision byte comes from tie cells behind a wrapper that
-synthesis keeps, so that a change of metal alone can set it. Release 1.3 is
-such a change.
+synthesis keeps, so that a change of metal alone can set it.
 
 STATUS
 ~~~~~~

@@ -997,61 +997,18 @@ so that neither a reset nor a first snapshot that still shows the last
 frame's overflow sets it. The interface also gives the timing and the
 outcome of every reset and of test mode (sections Interrupt and Resets).
 
-We make the change as a metal-only ECO on the routed database of release
-1.2. Release 1.2 carries spare groups in its base layers, each with four
-NAND2x1, two NOR2x1, two INVx2, one AOI22x1, one OAI22x1, one XOR2x1, one
-BUFx4 and two scan flops, and four of them stand in the AHB register region.
-The RTL, bench and scripts of release 1.2 stay as released, and the RTL and
-test changes of release 1.3 are a patch applied to a copy. The ECO takes the
-logic that differs at each changed compare point (the three new flops,
-``irq``, ``ahb_rdata[4]`` and the revision bits of ID), resynthesizes it with
-only the spare cell types allowed, and maps it onto the nearest free spares.
-No cell is added, removed, moved or resized, so only metal and via layers
-change. The revision bits need no gate, since each of bits 1:0 is moved from
-one tie cell to the other. The new flops take ``fabric_clk`` from a leaf of
-the register block's ungated clock and join chain 15, which grows by three
-flops and therefore reverses its polarity.
+Release 1.3 is a new base, built from the tree like release 1.2 and with
+the same spare groups, so the change sits in the RTL and the layout is made
+by the whole flow. It also carries two mends. REFUSED is set at the fabric
+edge at which COMMAND_BUSY falls (section Clocks and resets), and AXI_ERRORS
+adds a response only while it is below 0xFFFF, so it stops there as the
+interface states. The revision byte comes from the same tie pairs as in
+release 1.2, with the loads of bits 1 and 0 on the ties that give 0x02.
 
-The three flops hold DROP, its enable and the OVERFLOW of the last snapshot.
-The estimate below maps the logic by hand. It uses the scan flop's inverted
-output (QN), which is the only one it has, and the nets that release 1.2
-already has for bits 0 to 3: the write strobes and read selects of
-IRQ_STATUS and IRQ_ENABLE, the snapshot's valid and OVERFLOW bits, the flag
-that a snapshot has arrived since the last reset, and the old ``irq`` and
-``ahb_rdata[4]``.
-
-=======================  =====  =====  ====  ===  =====  =====  =====
-function                 flops  NAND2  NOR2  INV  AOI22  OAI22  gates
-=======================  =====  =====  ====  ===  =====  =====  =====
-rise of OVERFLOW                2      1                        3
-DROP, set and clear      1      1      1     1    1             4
-IRQ_ENABLE bit 4         1             1     2    1             4
-last snapshot OVERFLOW   1             1     2           1      4
-``irq``                                2     1                  3
-``ahb_rdata[4]``                       2     1    1             4
-ID revision                                                     0
-total                    3      3      8     7    3      1      22
-=======================  =====  =====  ====  ===  =====  =====  =====
-
-The four groups in the AHB region hold 8 flops, 16 NAND2, 8 NOR2, 8 INV,
-4 AOI22 and 4 OAI22, so the change fits there with no XOR2, but it takes all
-eight NOR2 and seven of the eight INV. The ECO takes the nearest free spare
-of each type, so any NOR2 or INV beyond the estimate comes from the nearest
-groups of the south band. So do the gates for a write strobe or read select
-that does not survive as a net of its own in the netlist of release 1.2,
-about ten more NAND2, NOR2 and INV to rebuild it from the address-phase
-flops. The BUFx4 spares are kept for timing
-and slew repair on the new nets, above all ``irq`` and ``ahb_rdata[4]``,
-which end at ports on the south edge that leave 1,060 ps of the fabric cycle
-to the outside. The count is an estimate, and the ECO's own resynthesis
-gives the final one.
-
-On the trial base of release 1.2 (run record Release 1.3 ECO, first
-trials) the resynthesis gave 40 gates: 13 NAND2, 16 NOR2, 9 INV and
-2 OAI22, with no AOI22 or XOR2, against the estimate's 22 gates and about
-ten for the strobes and selects. With the three flops and one BUFx4
-before each new scan input, the ECO took 46 spares. The four groups in the
-AHB region gave 26 of them (all eight NOR2, eight NAND2, six INV, both
-OAI22 and two flops), and five groups of the south band, 3 to 25 um from
-them, gave the other 17, because the patch needs 16 NOR2 where the region
-holds eight. No spare type ran short.
+The change was first made as a metal-only ECO on release 1.2's routed
+database, by the spare cells alone (run record Release 1.3 ECO, first
+trials). Its resynthesis on the spare types gave 40 gates (13 NAND2, 16 NOR2,
+9 INV and 2 OAI22), and with the three flops and a BUFx4 before each new scan
+input it took 46 spares, 26 of them from the four groups in the AHB region
+and 17 from five groups of the south band, with no spare type short. That ECO
+is kept for reference and is not part of the build.

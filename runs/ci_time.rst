@@ -177,4 +177,7 @@ e70a726  8      17 min 14 s  release 1.2's record (run ``signoff_1_2``); beside
                              the ECO trial's sign-off command (8 threads)
 cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
                              near leaf; nothing else ran beside it
+2310ae5  8      18 min 45 s  release 1.3 as a new base, the delivered RTL and
+                             bench in the tree; beside the first 23 minutes of
+                             its release run (8 threads)
 =======  =====  ===========  ==================================================

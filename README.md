@@ -117,10 +117,12 @@ less than 46 GiB (49,392 MB) of memory and swap together, 18 % above the largest
 ## Test
 
 The delivered configuration is release 1.3, the tree's own `rtl/` and `tb/` as `design.json` lists them, judged by
-`signoff/binner.toml`; no patch is applied to it. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
+`signoff/binner.toml`; no patch is applied to it. A later metal-only ECO whose RTL is a patch on a copy must
+add to CI the patch's strict application and the bench sign-off and reset run on the patched copy, since CI
+judges what is delivered. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
 coverage and mutants) beside `make global-place`, the early sign-off, the floorplan and scan check and a
 four-state reset run on `design.json` (both also on a damaged input, which must fail), and the correlation search's
-test. All 8 steps passed in 17 min 14 s on commit e70a726, from a fresh clone with an empty `HOME`
+test. All 8 steps passed in 18 min 45 s on commit 2310ae5, from a fresh clone with an empty `HOME`
 (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
 `+test=NAME` selects one run.
 
