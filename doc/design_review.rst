@@ -183,13 +183,13 @@ the run that gave them.
      - serious
      - Release 1.2's RTL, bench and scripts stay as released and release 1.3's RTL and test changes are a patch in ``eco/`` applied to a copy. Release 1.2 records a fingerprint of its base (every instance's master, place and orientation, and each base layer of the GDS), and the release 1.3 rebuild is held to it before the ECO. Releases are named by commit and run (``runs/releases.rst``).
      - ``make fingerprint-check`` in release 1.3's ``make signoff``, and the fault ``base_cell_moved``
-     - the fault is caught on the release 1.1 build (``runs/fingerprint_check.rst``); release 1.2's run ``signoff_1_2`` (commit c4c2c01, SIGNOFF PASS) wrote the fingerprint of its base, committed as ``runs/base_fingerprint_1_2``, and its sign-off caught the fault ``base_cell_moved`` (``runs/signoff_1_2.rst``); the hold of the release 1.3 rebuild to it is open until the release 1.3 run
+     - the fault is caught on the release 1.1 build (``runs/fingerprint_check.rst``); release 1.2's run ``signoff_1_2`` (commit c4c2c01, SIGNOFF PASS) wrote the fingerprint of its base, committed as ``runs/base_fingerprint_1_2``, and its sign-off caught the fault ``base_cell_moved`` (``runs/signoff_1_2.rst``); release 1.3 is a new base, so no rebuild is held to release 1.2's fingerprint, and its run ``signoff_1_3`` wrote its own (``runs/base_fingerprint_1_3``) and caught the fault again (``runs/signoff_1_3.rst``)
    * - R12-2
      - A fabric reset alone set IRQ_STATUS bit 4: after a frame that overflowed, OVERFLOW stays 1, the fabric reset clears the fabric copy, and the next snapshot shows a rise from 0 to 1.
      - serious
      - Bit 4 (DROP) sets only on a rise between two snapshots that both arrived after the last reset of either domain (interface, section Release 1.3: early overflow interrupt).
      - release 1.3 bench tests with a fabric reset and with a core reset after a frame that overflowed
-     - the patched copy's bench passed with ``test_drop_reset_fabric`` and ``test_drop_reset_core`` among its tests (``runs/eco_1_3_bench.rst``); open until the release 1.3 run
+     - the patched copy's bench passed with ``test_drop_reset_fabric`` and ``test_drop_reset_core`` among its tests (``runs/eco_1_3_bench.rst``); closed by release 1.3's run ``signoff_1_3``, whose bench check passed with both tests (``runs/signoff_1_3.rst``)
    * - R12-3
      - The trigger's meaning was not pinned down: following the allocator's exhaustion flag would set the bit in a frame that drops nothing (a pool used up by the start refill).
      - serious
@@ -207,7 +207,7 @@ the run that gave them.
      - moderate
      - The patch is the logic that differs at each changed compare point (the new flops, ``irq`` and the read-data bits), written in terms of release 1.2's own registers and ports and synthesised with only the spare types allowed.
      - equivalence of the ECO's final netlist with the patched RTL, resynthesised, and the list of spares used
-     - the patch maps to 40 cells (13 NAND2, 16 NOR2, 9 INV, 2 OAI22) and three spare flops; on the trial base of release 1.2 (byte-equal to the release's) sign-off's ``equiv`` of the ECO's layout against the patched RTL passed (``runs/eco_1_3_trial.rst``); open until the release 1.3 run
+     - the patch maps to 40 cells (13 NAND2, 16 NOR2, 9 INV, 2 OAI22) and three spare flops; on the trial base of release 1.2 (byte-equal to the release's) sign-off's ``equiv`` of the ECO's layout against the patched RTL passed (``runs/eco_1_3_trial.rst``); release 1.3 is a new base and does not use the ECO, which is kept in ``eco/release_1_3`` (commit 25b0fef runs it)
 
 Release 1.3 change review
 -------------------------
@@ -239,40 +239,40 @@ run after the release 1.2 run of the named ``test=NAME`` in the patched copy
      - moderate
      - The refill ends when every spare holds a block or the allocator is exhausted, and ``prim_ready`` rises 3 + n core cycles after START for n spares filled (interface, section Commands). The specification's FLUSH during the refill is withdrawn, because the core refuses it there, and a FLUSH cannot arrive then: the START's handshake makes it wait at least 15 core cycles, and the longest refill ends after 10.
      - ``test_drop_pool_used``, ``test_drop_first`` (run ``test=exhaustion``), both frames on a pool of 2048 blocks
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-2
      - The interface gave OVERFLOW 14 core cycles after the fifteenth primitive and 32 after START as exact figures, while the specification's held word written in cycle 11 gave about 26 cycles from START.
      - minor
      - Fixed in part. Both figures are the RTL's for the example (each append of that stream is decided in cycle 12, one behind a held word because the bin's first append needs a read), and the count of 26 leaves out the four cycles from START to the first acceptance and the drop register before OVERFLOW, so they stay as the example's. The interface now derives the bound that matters from stated figures, at least 31 core cycles from START to OVERFLOW against at most 20 between snapshots.
      - ``test_drop_first`` (run ``test=exhaustion``): ``irq`` rises after the fifteenth primitive and within 14 core and 18 fabric cycles of it
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-3
      - A frame whose first drop has set DROP completes while ``fabric_rst_n`` is held for 2 us. The first snapshot after the release shows IDLE with OVERFLOW set, so DONE, OVERFLOW and DROP are never set, where the release 1.3 reset row said that DONE and OVERFLOW are set without DROP.
      - moderate
      - The row is conditional: a frame that completes after the first snapshot following the reset sets DONE and OVERFLOW without DROP, and one that completes before sets none of the three.
      - ``test_drop_reset_fabric`` (run ``test=reset_fabric``), with a 10 ns reset after the first drop and a 2 us reset across DONE
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-4
      - Outcomes were stated as absolute values where they depend on DROP's earlier value. After a clear and then a core reset DROP reads 0, where the row said it stays set. A frame with no drop after an uncleared drop reads DROP = 1, where the row said it is not set. A clear after the second frame's drop leaves DROP clear, which the two-frame row did not allow, and "every frame after a core reset sets DROP" ignored the reset exceptions.
      - minor
      - Rows now say that DROP keeps its value or that the frame does not set it, the two-frame row gives the late clear, and the core reset sentence says only that the frame before a core reset never keeps a later frame from setting DROP.
      - ``test_drop_frames`` (run ``test=exhaustion``), ``test_drop_reset_core`` (run ``test=reset_core``)
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-5
      - A drop 6 ns after ``fabric_rst_n`` rises had no stated outcome. The first snapshot was said to be taken within 8.3 ns of the rise (8.232 ns computed) with no lower bound, so it could be taken at 5 ns and set DROP, or at 8 ns and become the reference.
      - minor
      - The first snapshot is taken between 4.70 ns and 8.23 ns after the rise. A drop whose OVERFLOW is set before 4.70 ns, or before the rise, never sets DROP, one after 8.23 ns always does, and in between either outcome is correct.
      - ``test_drop_reset_fabric`` (run ``test=reset_fabric``): a drop before the reset, and one more than 20 fabric cycles after it
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-6
      - The arrival rule stood in both documents in different words. A snapshot with a fresh OVERFLOW that arrives after ``core_rst_n`` falls and before CORE_IN_RESET is set could set DROP by the interface and not by the specification.
      - minor
      - The rule is stated once, in the interface, in terms of CORE_IN_RESET. Such a snapshot was taken before the reset and is judged like any other, which is the 17-cycle window of the core reset row, and snapshots that arrive later while CORE_IN_RESET is set change nothing. The specification refers to the interface.
      - ``test_drop_reset_core`` (run ``test=reset_core``): core resets 6 to 30 core cycles after the fifteenth primitive, with ``irq`` held from the first STATUS read that shows CORE_IN_RESET until after the clear walk
-     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``)
+     - passes in the patched bench of run ``eco_1_3_bench`` (patch of commit c27a5f8, ``runs/eco_1_3_bench.rst``) and in the bench check of release 1.3's run ``signoff_1_3`` (``runs/signoff_1_3.rst``)
    * - R13-7
      - The four spare groups in the AHB register region hold 8 NOR2 and 8 INV, and the estimate needs 8 and 7, so NOR2 is used up rather than nearly, and one more NOR2 from the ECO's resynthesis must come from the south band.
      - minor
      - The specification states the margin as it is, and that the ECO takes the nearest free spare of each type, so NOR2 and INV beyond the estimate come from the nearest groups of the south band.
      - the list of spares that the ECO uses, from its layout stage
-     - not run: the layout stage of the ECO is not built yet
+     - the ECO's trial on release 1.2's base took 46 spares, 26 from the four AHB groups (all eight NOR2) and 17 from five groups of the south band, with no type short (``runs/eco_1_3_trial.rst``); release 1.3 is a new base and does not use the ECO

@@ -14,8 +14,9 @@ release  commit    run               sign-off                                   
 1.2      c4c2c01   ``signoff_1_2``   SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_2.rst``
                                      miss listed; base fingerprint
                                      ``runs/base_fingerprint_1_2``
+1.3      2310ae5   ``signoff_1_3``   SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_3.rst``
+                                     miss listed; new base with DROP and two
+                                     mends; ``runs/base_fingerprint_1_3``
 =======  ========  ================  ==============================================  ===========================
 
-To build a release, check out its commit (``git checkout c4c2c01``) in a fresh clone and run ``make signoff``.
-Release 1.3 is to be a metal-only ECO on release 1.2's base; its commit and run join this table once its
-release run has passed.
+To build a release, check out its commit (``git checkout 2310ae5``) in a fresh clone and run ``make signoff``.

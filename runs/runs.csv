@@ -43,3 +43,4 @@ trial_1_2,"release 1.2 trial: make signoff of 426bf12 in a fresh clone, sign-off
 eco_trial_1_3,"release 1.3 ECO on trial_1_2's routed base: 46 spares, 85 nets routed to 0 markers, frozen and equiv PASS (0 cells added, removed, resized or moved; 83 nets rerouted)",0.0316,0.0,0.0081,0,0,,,,eco_1_3_trial.rst
 signoff_1_2,"release 1.2 run: make signoff from a fresh clone of c4c2c01 (SIGNOFF PASS, release bars passed; power 64.23 mW; 960 spare cells; 6,093 delay cells; 3 h 43.1 min; layout-checks fail only on the pending correlation row)",0.0316,0.0,0.0081,0,0,18266.6,127545,56.6,signoff_1_2.rst
 eco_trial_1_3b,"release 1.3 ECO on the release 1.2 base: sign-off fails electrical (new flops' scan enable from a far leaf, 21 pins up to 0.57 ns) and record (stale signoff.csv in the clone), 28 passed; rerun with the near leaf: 0 markers, no slew violator on the flow's extraction",0.032,0.0,0.008,0,0,,,,eco_1_3_trial.rst
+signoff_1_3,"release 1.3 run: make signoff from a fresh clone of 2310ae5, a new base with DROP and the REFUSED and AXI_ERRORS mends (SIGNOFF PASS, release bars passed; power 64.02 mW; 960 spare cells; 4 h 48.6 min; layout-checks fail only on the pending correlation row)",0.0486,0.0,0.0078,0,0,18251.4,127330,56.6,signoff_1_3.rst

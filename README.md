@@ -1,66 +1,68 @@
 # Tile binner
 
 The tile binner sorts the triangles of one geometry pipe of our mobile GPU into per-tile lists and writes them to
-the L2 over AXI4. It is a hard block in ASAP7 with an 850 MHz core clock, about 127,500 cells (960 of them spare
+the L2 over AXI4. It is a hard block in ASAP7 with an 850 MHz core clock, about 127,300 cells (960 of them spare
 cells) and nine SRAM macros. `doc/` holds its specification, interface, integration notes and design review, and
 `runs/` the run records.
 
-![Routed binner of run signoff_1_2](doc/images/layout_1_2.png)
+![Routed binner of run signoff_1_3](doc/images/layout_1_3.png)
 
 ## Targets
 
-Release 1.2 is commit c4c2c01. The figures are from its release run `signoff_1_2`, one `make signoff THREADS=8`
-in a fresh clone of that commit (`runs/signoff_1_2.rst`), which gave SIGNOFF PASS for `binner` (28 checks) and
-passed the release bars (29). Every release is listed by commit and run in `runs/releases.rst`.
+Release 1.3 is commit 2310ae5. The figures are from its release run `signoff_1_3`, one `make signoff THREADS=8`
+in a fresh clone of that commit (`runs/signoff_1_3.rst`), which gave SIGNOFF PASS for `binner` (28 checks) and
+passed the release bars (29). Rows that this run's record does not give keep release 1.2's figure and say so.
+Every release is listed by commit and run in `runs/releases.rst`.
 
 | target | required | measured |
 | --- | --- | --- |
-| setup, extracted | 1.176 ns, 35 ps uncertainty | +31.6 ps at SS, +210.7 ps at TT, +277.6 ps at FF (func) |
-| hold, extracted | no violation | +8.1 ps at FF, +17.7 ps at TT, +30.7 ps at SS, the same in scan shift |
-| clock insertion, every mode | at most 350 ps | 324.2 ps at SS, 262.0 ps at TT, 230.8 ps at FF |
-| clock skew, every mode | at most 80 ps | 66.9 ps at SS, 58.3 ps at TT, 55.5 ps at FF |
-| clock-pin slew at TT | at most 60 ps | 54.78 ps at the register pins (the queue macro's pin 62.0 ps, see open items) |
+| setup, extracted | 1.176 ns, 35 ps uncertainty | +48.6 ps (sign-off); +48.6 ps at SS, +192.2 ps at TT, +255.8 ps at FF (ECO report) |
+| hold, extracted | no violation | +7.8 ps (sign-off); +10.4 ps at FF, +16.5 ps at TT, +17.1 ps at SS (ECO report) |
+| clock insertion, every mode | at most 350 ps | 315.4 ps at SS (TT and FF not copied from this run) |
+| clock skew, every mode | at most 80 ps | 64.8 ps at SS (TT and FF not copied from this run) |
+| clock-pin slew at TT | at most 60 ps | passed at the register pins (sign-off clocks check; bank 4's macro pin 64.9 ps, see open items) |
 | appends per 1,000 cycles, workload | at least 3,000 | 3,000 |
 | primitives per 1,000 cycles, workload | at least 1,000 | 1,000 |
 | W beats per 1,000 cycles, workload | at least 750 | 805 |
 | acceptance to first bin-word write | at most 15 cycles | 11, and 15 to the AXI valids over the 4-cycle flush path (bench run `test=frames`) |
-| coverage, lines and branches | at least 90 % | 100 % and 100 % (970 lines, 421 branches) |
+| coverage, lines and branches | at least 90 % | 100 % and 100 % (979 lines, 429 branches) |
 | mutants caught | at least 85 % | 30 of 30, control 20 of 20 |
-| standard cells | about 110,000 synthesized | 109,835 synthesized, 127,545 after the post-route ECO (16,234 scan flops, 960 spare cells), 6,093 delay cells |
-| spare cells | groups by the plan, a class of their own | 60 groups of 16 cells, 121.6 um2 (`doc/images/spare_map_1_2.png`, `runs/spare_table_1_2.txt`) |
-| outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.91 % at the floorplan (56.6 % after the ECO) |
-| static IR drop | at most 2.5 % per rail | 1.18 % on VDD, 1.37 % on VSS, fed over the M9 pins |
-| SLVT cells | at most 32 % of instances | 5.0 % |
+| standard cells | about 110,000 synthesized | 109,851 synthesized, 127,330 after the post-route ECO (16,237 scan flops, 960 spare cells) |
+| spare cells | groups by the plan, a class of their own | 60 groups of 16 cells, 121.6 um2 (`doc/images/spare_map_1_3.png`, `runs/spare_table_1_3.txt`) |
+| outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.92 % at the floorplan (56.6 % after the ECO) |
+| static IR drop | at most 2.5 % per rail | passed (sign-off ir check); 1.18 % and 1.37 % in release 1.2 |
+| SLVT cells | at most 32 % of instances | 5.3 % |
 | DRC and LVS | no error class beyond a stock block's | both passed |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
-| data slew and load | Liberty's and the SDC's (320 ps) | met at every corner, worst 286.1 ps and 17.29 of 23.04 fF |
-| pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.9 % and 23.1 % (C missed) |
+| data slew and load | Liberty's and the SDC's (320 ps) | met at every corner (sign-off electrical check) |
+| pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.4 % and 23.6 % (C missed) |
 | stage margins, 1,000 worst endpoints | 95 % covered | 99.0 % (placement), 100 % (tree), 100 % (global route) |
-| scan shift | 16 chains | 16 chains shift, 16,234 flops, the 120 free spare flops left out |
+| scan shift | 16 chains | 16 chains shift, 16,237 flops, the 120 free spare flops left out |
 | hand-off views read back | every view | 16 of 16 checks |
-| detailed router memory | fits the machine | 41,765 MB (route) and 40,477 MB (ECO) on the 47.2 GiB machine, no swap |
-| power at TT, workload | at most 64.4 mW (specification, section Power) | 64.23 mW (estimate), 64.19 mW in release 1.1 |
-| run time of `make signoff`, 8 threads | at most 5 h | 3 h 43.1 min |
+| detailed router memory | fits the machine | 41,539 MB (route) and 40,149 MB (ECO) on the 47.2 GiB machine, no swap |
+| power at TT, workload | at most 64.4 mW (specification, section Power) | 64.02 mW (estimate), 64.23 mW in release 1.2 |
+| run time of `make signoff`, 8 threads | at most 5 h | 4 h 48.6 min |
 
 Figures that rest on the kit's abstract, typical-only SRAM model are estimates: timing through the macros and their
-power. The 64.23 mW includes the specification's fixed 26 mW for the macros (3 mW a bank, 2 mW the queue).
+power. The 64.02 mW includes the specification's fixed 26 mW for the macros (3 mW a bank, 2 mW the queue).
 
 ## Open items
 
-Releases 1.0 (commit 8e27d5a, run `signoff_1_0b`), 1.1 (0bcc547, `signoff_1_1c`) and 1.2 (c4c2c01, `signoff_1_2`)
-gave SIGNOFF PASS and stay buildable from their commits. None is signed off against every target, because of the
+Releases 1.0 (commit 8e27d5a, run `signoff_1_0b`), 1.1 (0bcc547, `signoff_1_1c`), 1.2 (c4c2c01, `signoff_1_2`)
+and 1.3 (2310ae5, `signoff_1_3`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off against every target, because of the
 C miss below, so `make layout-checks` fails and `make signoff` ends with make's error status.
 
-- The pre-route wire C misses its 90th-percentile limit, 23.1 % against 20 % in run `signoff_1_2` (24.0 % in
-  release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours, and a search found no
+- The pre-route wire C misses its 90th-percentile limit, 23.6 % against 20 % in run `signoff_1_3` (23.1 % in
+  release 1.2, 24.0 % in release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours, and a search found no
   non-negative per-layer values under 21 % on these nets (`runs/correlation.rst`). The miss stands in
   `signoff/pending`.
-- The queue macro's clock pin has 62.0 ps of slew at TT in release 1.2 (its gate, the largest ICG, stands 29 um
-  away). Sign-off's 60 ps limit applies to register clock pins (54.78 ps), so this pin is under no limit, and the
+- Bank 4's macro clock pin has 64.9 ps of slew at TT in release 1.3 (the queue macro's had 62.0 ps in release 1.2)
+  under no limit, as below. The queue macro's clock pin had 62.0 ps of slew at TT in release 1.2 (its gate, the largest ICG, stands 29 um
+  away). Sign-off's 60 ps limit applies to register clock pins (54.78 ps in release 1.2, passed in release 1.3), so this pin is under no limit, and the
   macro's inputs meet setup and hold. A move of the macro gates to their pins was tried at the tree stage (36.9 ps
   there, `runs/trial_1_2.rst`) and is left for a later base, since release 1.3 changes only the function.
 - The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.7 ps at FF
-  in scan shift in run `signoff_1_2` (`make hold-error`), so the 18 ps target keeps 3.3 ps of guard over zero
+  in scan shift in run `signoff_1_2` (`make hold-error`, not yet run on `signoff_1_3`), so the 18 ps target keeps 3.3 ps of guard over zero
   where the rule of review row R11-3 asks for 5 ps and now gives 20 ps. No endpoint was under the ECO's 5 ps margin
   on extracted wires before the ECO in that run (worst +9.8 ps at FF). Release 1.3 keeps the 18 ps target, since
   it changes only the function.
@@ -79,6 +81,8 @@ from this tree. It adds the early overflow interrupt, IRQ_STATUS.DROP with its e
 (specification, section Release 1.3: early overflow interrupt), and two mends: REFUSED is set at the fabric edge
 at which COMMAND_BUSY falls, and AXI_ERRORS stops at 0xFFFF (interface, sections Commands and STATUS).
 
+- Release 1.3 (commit 2310ae5, run `signoff_1_3`): 64.02 mW, setup +48.6 ps and hold +7.8 ps at sign-off,
+  base fingerprint `runs/base_fingerprint_1_3`; the two mends' bench tests fail on the RTL before them.
 - Release 1.2 (commit c4c2c01, run `signoff_1_2`): 60 spare groups placed by query after global placement
   (960 cells, 121.6 um2), the ID revision byte from tie pairs behind the `tie_value` wrapper, the hold target
   of 18 ps by the rule of review row R11-3, the base fingerprint `runs/base_fingerprint_1_2`, the bank macros'
