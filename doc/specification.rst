@@ -408,9 +408,9 @@ random placement brings bursts larger than the hit FIFOs absorb, and the
 walker stops whenever one bank's FIFO holds more than four hits, to leave room
 for the hits in flight. Triangles of exactly three tiles at uniformly random
 places on a 60 x 34 grid, offered every cycle with the write port ready and
-responses after 20 to 60 cycles, run at 955 to 961 primitives (2,864 to 2,884
-appends) per 1,000 cycles. Random triangles of one to three tiles meet 1,000
-primitives.
+responses after 20 to 60 cycles, run at 940 to 975 primitives (2,820 to 2,925
+appends) per 1,000 cycles, depending on the placement, and 960 on average.
+Random triangles of one to three tiles meet 1,000 primitives.
 
 Three appends a cycle are 96 payload bits, three quarters of the W channel.
 With the link word a block carries 15 entries in 16 words, so the channel
