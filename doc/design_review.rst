@@ -165,7 +165,7 @@ the run that gave them.
      - serious
      - The target is the worst tail of the error among hold-repaired endpoints at FF plus a guard, measured again on the first routed release 1.1 layout, and the post-route hold repair on extracted parasitics stays.
      - hold at FF and SS in both modes, and the error's distribution on release 1.1 (release 1.1 sign-off run)
-     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); in release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS) hold was met at every corner in both modes (+7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS), no endpoint was under zero on extracted wires before the ECO (worst +5.4 ps at FF), and the ECO, which now judges its own nets on placement estimates, repaired the one endpoint that its slew repair had left under 5 ps; the error measured on that run (``make hold-error``) has its worst tail among hold-repaired endpoints at FF at -10.8 ps in mode func and -12.7 ps in scan shift (queue inputs from ``prim_data``), so the rule gives 18 ps where 15 ps is in use; fix and measurement landed and the release met hold, but the target stays 15 ps in release 1.1 and the 2.3 ps shortfall of its guard is an open item in the README (``runs/signoff_1_1c.rst``); release 1.2 (run ``signoff_1_2``, commit c4c2c01, SIGNOFF PASS) uses 18 ps: hold met at every corner in both modes (+8.1 ps at FF, +17.7 ps at TT, +30.7 ps at SS), no endpoint under the ECO's 5 ps margin before the ECO (worst +9.8 ps at FF), and ``make hold-error`` on that run gives a worst tail of -10.5 ps in mode func and -14.7 ps in scan shift (again the queue inputs from ``prim_data``), so the rule now gives 20 ps; release 1.3 keeps release 1.2's base, and the 1.7 ps shortfall of the guard is an open item in the README (``runs/signoff_1_2.rst``)
+     - target set at 15 ps from the worst error (-10.2 ps) among the endpoints that release 1.0's repair left within 10 ps of its target, plus 5 ps; on the first release 1.1 trial the worst such error was -14.8 ps, no endpoint fell under zero before the ECO and the ECO repaired 2 under 5 ps; the target was kept at 15 ps, not raised to 20 ps, to keep delay cells off the shift paths; in run ``signoff_1_1`` one endpoint fell to -2.0 ps at FF before the ECO, which repaired it, and sign-off hold was met at every corner in both modes (+7.0 ps at FF); that run's error was not measured endpoint by endpoint; in run ``signoff_1_1b`` no endpoint was under the ECO's 5 ps margin before its repair (worst +7.2 ps at FF), and the one hold miss after the ECO (-2.2 ps at FF) came from the ECO's own repair, which buffered the launching flop's output net and left the scan input on a short stub, judged on wire-load models, not from the global-route estimate (``runs/signoff_1_1b.rst``); the error was again not measured endpoint by endpoint (``make hold-error`` not run); in release 1.1's run ``signoff_1_1c`` (commit 0bcc547, SIGNOFF PASS) hold was met at every corner in both modes (+7.1 ps at FF, +11.1 ps at TT, +14.0 ps at SS), no endpoint was under zero on extracted wires before the ECO (worst +5.4 ps at FF), and the ECO, which now judges its own nets on placement estimates, repaired the one endpoint that its slew repair had left under 5 ps; the error measured on that run (``make hold-error``) has its worst tail among hold-repaired endpoints at FF at -10.8 ps in mode func and -12.7 ps in scan shift (queue inputs from ``prim_data``), so the rule gives 18 ps where 15 ps is in use; fix and measurement landed and the release met hold, but the target stays 15 ps in release 1.1 and the 2.3 ps shortfall of its guard was an open item in the README (``runs/signoff_1_1c.rst``); release 1.2 (run ``signoff_1_2``, commit c4c2c01, SIGNOFF PASS) uses 18 ps: hold met at every corner in both modes (+8.1 ps at FF, +17.7 ps at TT, +30.7 ps at SS), no endpoint under the ECO's 5 ps margin before the ECO (worst +9.8 ps at FF), and ``make hold-error`` on that run gives a worst tail of -10.5 ps in mode func and -14.7 ps in scan shift (again the queue inputs from ``prim_data``), so the rule then gave 20 ps, 1.7 ps of guard short (``runs/signoff_1_2.rst``); closed by release 1.3's run ``signoff_1_3`` (commit 2310ae5, SIGNOFF PASS), a new base with the same 18 ps target: hold met at every corner in both modes (+7.8 ps at FF, +14.9 ps at TT, +17.0 ps at SS), no endpoint under the ECO's 5 ps margin on extracted wires before the ECO (worst +12.2 ps at FF), and ``make hold-error`` on that run gives a worst tail among hold-repaired endpoints at FF of -8.8 ps in mode func and -11.8 ps in scan shift (again the queue inputs from ``prim_data``), so the rule gives 17 ps and the 18 ps in use keeps 6.2 ps of guard (``runs/signoff_1_3.rst``)
    * - R11-4
      - A power target of 10 % under release 1.0 (65.36 mW against 72.62 mW) was set before any breakdown, and the bank macro gates alone remove at most one macro clock edge per append, under 6.9 mW for the eight banks at three appends a cycle.
      - minor

@@ -970,8 +970,9 @@ From release 1.2 the tree and global route repair hold to 18 ps, the worst
 error among the hold-repaired endpoints at FF plus 5 ps. Release 1.1's run
 ``signoff_1_1c`` measured that error at 12.7 ps, in scan shift on the
 queue's input registers fed from ``prim_data`` (10.8 ps in mode func), where
-15 ps kept only 2.3 ps of guard (``make hold-error``). We measure it again on
-release 1.2.
+15 ps kept only 2.3 ps of guard (``make hold-error``). On release 1.3's run
+``signoff_1_3`` the error was 11.8 ps, again on those registers in scan shift
+(8.8 ps in mode func), so the 18 ps target keeps a guard of 6.2 ps.
 
 The post-route ECO repairs slew and capacitance on the extracted wires, but
 the nets that its own buffers make have no wire estimate, so the repair

@@ -17,6 +17,9 @@ and passed (``SIGNOFF PASS binner: 29 passed``, record 28 of 28, faults 4 of
 layout-checks`` failed only on the correlation row that stands in
 ``signoff/pending``, so make ended with its error status, as in every
 release. ``runs/signoff.csv`` comes from this run. This run is release 1.3.
+``make power-breakdown``, ``make macro-paths`` and ``make hold-error
+RUN_NAME=signoff_1_3 THREADS=3`` ran on the same build folder after make
+had ended, at 16:10 to 16:17 UTC, from the same clone of commit 2310ae5.
 
 Two faults and their mends
 --------------------------
@@ -77,12 +80,31 @@ final, GDS                         127,330 cells, written 198.8 min after start
 sign-off command, release bars     SIGNOFF PASS (28), release bars PASS (29)
 =================================  ==============================================
 
-The run took 48 minutes longer than ``signoff_1_2`` (3 h 43.1 min): global
-route took about 31 minutes against 17 and the detailed route about 67
-against 47, on a replaced machine of the same kind. Per-stage minutes from
-``scripts/release_compare.py`` were not made, because that script needs
-``make power-breakdown`` after the run, which did not run in this session;
-nor did ``make macro-paths`` or ``make hold-error``.
+The minutes come from the stage logs' times (``scripts/release_compare.py``);
+the full before-and-after tables are in ``runs/signoff_1_3_compare.txt``,
+whose ``signoff_1_2`` column is copied from ``runs/signoff_1_2_compare.txt``.
+
+=================================  ============  ============
+stage                              signoff_1_2   signoff_1_3
+=================================  ============  ============
+synthesis                          1.3           2.2
+floorplan and power grid           1.8           3.1
+placement                          10.5          14.7
+clock tree and shift hold          16.8          26.6
+global route and repair            17.1          31.1
+detailed route                     47.1          68.2
+post-route ECO                     45.9          48.8
+final and GDS                      5.4           4.2
+hand-off views and picture         9.6           8.2
+sign-off command                   67.4          81.4
+whole run                          223.1         288.6
+=================================  ============  ============
+
+The run took 65.5 minutes longer than ``signoff_1_2``, on a replaced
+machine of the same kind; the stages up to the detailed route took 1.4 to
+1.8 times as long, with cell counts within 0.2 %, and the CI rehearsal
+shared the machine for the first 23 minutes. The cause of the rest was not
+measured.
 
 The post-route ECO's report on extracted wires (``5_3_eco.rpt``)::
 
@@ -113,24 +135,56 @@ The base fingerprint (849,233 instances, 18 base layers) is committed as
 .. image:: ../doc/images/layout_1_3.png
    :alt: Routed binner of run signoff_1_3
 
+The picture is the run's own final image. The global-route congestion map,
+``doc/images/congestion_global_route_1_3.png``, was drawn after the run from
+this run's ``5_1_grt.odb`` by the two commands of the images rule
+(``flow/lib/congestion_map.tcl``, ``flow/lib/heatmap_png.py``), run by hand
+with 4 threads, and scaled to 800 pixels: 215 tiles of 0.6 um at 100 %
+usage, all 90 to 170 um up, in the rows of the bank macros, and no overflow
+at global route.
+
 Figures against release 1.2
 ---------------------------
+
+From ``runs/signoff_1_3_compare.txt`` and the sign-off command's report:
 
 =======================================  ==============  ==============
 figure                                   signoff_1_2     signoff_1_3
 =======================================  ==============  ==============
 power at TT, workload (mW, estimate)     64.23           64.02
-worst setup, sign-off (ps)               +31.6           +48.6
-worst hold, sign-off (ps)                +8.1            +7.8
+  clock tree and leaf buffers            8.14            7.99
+  clock branch pads                      0.45            0.36
+  register clock pins                    9.00            9.00
+  combinational logic                    5.63            5.62
+  data buffers and inverters             2.78            2.75
+  delay cells                            0.089           0.085
 cells after the ECO                      127,545         127,330
+  clock tree                             1,844           1,822
+  hold (all HB4xp67)                     6,093           6,119
+  repair                                 8,745           8,511
+delay cells by cause: shift Q to SI      5,646           5,732
+  other logic inputs                     433             376
+  functional flop to flop                9               11
 SLVT share of instances                  5.0 %           5.3 %
-utilization at the floorplan, final      52.91, 56.65 %  52.92, 56.6 %
-insertion, SS (ps)                       324.2           315.4
-skew, SS (ps)                            66.9            64.8
+utilization at the floorplan, final      52.91, 56.65 %  52.92, 56.62 %
+setup func SS / TT / FF (ps)             +31.6 / +210.7  +48.6 / +194.8
+                                         / +277.6        / +258.6
+hold func SS / TT / FF (ps)              +30.7 / +17.7   +17.0 / +14.9
+                                         / +8.1          / +7.8
+insertion SS / TT / FF (ps)              324.2 / 262.0   315.4 / 253.7
+                                         / 230.8         / 223.6
+skew SS / TT / FF (ps)                   66.9 / 58.3     64.8 / 55.7
+                                         / 55.5          / 53.3
+IR drop, VDD / VSS (%)                   1.18 / 1.37     1.50 / 1.34
 detailed router peak, route / ECO (MB)   41,765 /        41,539 /
                                          40,477          40,149
 whole run (min)                          223.1           288.6
 =======================================  ==============  ==============
+
+Scan shift gives the same hold figures as the functional mode, and setup
+over 5.29 ns at every corner. The power figures are the sign-off command's
+estimate at TT on the workload run, broken down by ``make power-breakdown``
+(its groups add up to the sign-off table within 0.1 %).
 
 The memory sampler's largest resident set of any process of the run was
 41,470 MB (the route stage's router). Every throughput figure of the bench
@@ -156,13 +210,58 @@ On this run's nets the values in use give C a median error of 8.4 % and a
 90th percentile that per-layer values reach is over 22 % and at most 23 %.
 The miss stays in ``signoff/pending``.
 
+Macro paths
+-----------
+
+``make macro-paths`` (one corner a session on the final database and SPEF)
+gave the worst setup and hold at each macro's pins. The worst setup into a
+bank macro at SS is +126.4 ps (bank 5, ``wd_in[62]``; +49.5 ps in
+``signoff_1_2``); the other banks have +135.5 to +194.8 ps, and the queue
+macro +285.7 ps (``ce_in``). The worst hold into a macro at FF is +15.7 ps
+(bank 4, ``wd_in[112]``); the banks have +15.7 to +33.0 ps and the queue
++21.4 ps. The enables of the macros' own clock gates have at least +197.8 ps
+of setup at SS and +136.9 ps of hold at FF. Each bank macro is clocked 17.5
+to 37.0 ps before its unit's registers at SS and 16.0 to 31.3 ps at FF, the
+queue macro 26.5 and 22.4 ps (``make layout-checks``' clock report).
+
+Hold error of the global-route estimates (review row R11-3)
+-----------------------------------------------------------
+
+``make hold-error RUN_NAME=signoff_1_3 THREADS=3`` (two sessions at once,
+6 minutes) timed hold at every endpoint on the global-route database with
+its estimates and on the route stage's database with OpenRCX wires, one
+corner and mode a session, and joined them by endpoint name. With the
+target of 18 ps, the tree stage put in 5,874 delay cells and the
+global-route repair 245, which feed 339 endpoints. From its report
+(``hold_error.rpt``)::
+
+    mode func
+      joined at ff 34193, constrained in one database only: 0 global route, 0 routed
+      worst hold at ff: estimate +18.0, extracted +12.3
+      ff all             34193   0.1 %   -10.2     1 %    -5.8     5 %    -3.5    50 %    -0.8  worst   -25.6
+      ff repaired         9753   0.1 %    -6.1     1 %    -3.3     5 %    -1.6    50 %    -0.5  worst    -8.8
+      target from the worst error -8.8 ps and a guard of 5 ps: 14 ps (from the 0.1 % point -6.1 ps it would be 12 ps)
+    mode scan_shift
+      joined at ff 5698, constrained in one database only: 0 global route, 0 routed
+      worst hold at ff: estimate +18.0, extracted +12.2
+      ff repaired         2135   0.1 %   -11.0     1 %    -4.4     5 %    -1.8    50 %    -0.6  worst   -11.8
+      target from the worst error -11.8 ps and a guard of 5 ps: 17 ps (from the 0.1 % point -11.0 ps it would be 17 ps)
+    proposed global-route hold target 17 ps (worst error -11.8 ps at ff in mode scan_shift, guard 5 ps)
+
+No endpoint was under the post-route ECO's 5 ps margin on the extracted
+wires before the ECO (worst +12.3 ps in mode func, +12.2 ps in scan shift,
+at FF). The worst errors again sit on the queue's input registers fed from
+``prim_data`` (-11.8, -11.7 and -11.0 ps in scan shift, against -14.7 ps in
+``signoff_1_2``); in mode func the worst is a shift input of bank 4
+(-8.8 ps). The rule of review row R11-3 gives 17 ps on this run, so the
+18 ps target in use keeps a guard of 6.2 ps over zero for the worst
+endpoint, and the shortfall that release 1.2's run showed (20 ps by the
+rule) does not recur here.
+
 Not run or not read
 -------------------
 
-``make power-breakdown``, ``make macro-paths``, ``make hold-error`` and
-``scripts/release_compare.py`` were not run on this build, so power by
-group, the macro paths, the hold error of the global-route estimates and
-the per-stage minutes of this run are not recorded. The sign-off command's
-per-corner slack items were judged by the command (slack passed) but their
-values were not copied here; the per-corner figures above are the flow's own
-ECO report.
+``make images`` itself was not run after the run, since its stamps would
+have rechecked every stage; the congestion map was drawn by its commands
+directly, as above. The hold error's figures at SS and TT are in the report
+but are not judged, as the rule reads FF only.

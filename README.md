@@ -11,15 +11,15 @@ cells) and nine SRAM macros. `doc/` holds its specification, interface, integrat
 
 Release 1.3 is commit 2310ae5. The figures are from its release run `signoff_1_3`, one `make signoff THREADS=8`
 in a fresh clone of that commit (`runs/signoff_1_3.rst`), which gave SIGNOFF PASS for `binner` (28 checks) and
-passed the release bars (29). Rows that this run's record does not give keep release 1.2's figure and say so.
-Every release is listed by commit and run in `runs/releases.rst`.
+passed the release bars (29); `make power-breakdown`, `make macro-paths` and `make hold-error` ran on that run's
+build folder after it ended. Every release is listed by commit and run in `runs/releases.rst`.
 
 | target | required | measured |
 | --- | --- | --- |
 | setup, extracted | 1.176 ns, 35 ps uncertainty | +48.6 ps (sign-off); +48.6 ps at SS, +192.2 ps at TT, +255.8 ps at FF (ECO report) |
 | hold, extracted | no violation | +7.8 ps (sign-off); +10.4 ps at FF, +16.5 ps at TT, +17.1 ps at SS (ECO report) |
-| clock insertion, every mode | at most 350 ps | 315.4 ps at SS (TT and FF not copied from this run) |
-| clock skew, every mode | at most 80 ps | 64.8 ps at SS (TT and FF not copied from this run) |
+| clock insertion, every mode | at most 350 ps | 315.4 ps at SS, 253.7 ps at TT, 223.6 ps at FF |
+| clock skew, every mode | at most 80 ps | 64.8 ps at SS, 55.7 ps at TT, 53.3 ps at FF |
 | clock-pin slew at TT | at most 60 ps | passed at the register pins (sign-off clocks check; bank 4's macro pin 64.9 ps, see open items) |
 | appends per 1,000 cycles, workload | at least 3,000 | 3,000 |
 | primitives per 1,000 cycles, workload | at least 1,000 | 1,000 |
@@ -30,7 +30,7 @@ Every release is listed by commit and run in `runs/releases.rst`.
 | standard cells | about 110,000 synthesized | 109,851 synthesized, 127,330 after the post-route ECO (16,237 scan flops, 960 spare cells) |
 | spare cells | groups by the plan, a class of their own | 60 groups of 16 cells, 121.6 um2 (`doc/images/spare_map_1_3.png`, `runs/spare_table_1_3.txt`) |
 | outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.92 % at the floorplan (56.6 % after the ECO) |
-| static IR drop | at most 2.5 % per rail | passed (sign-off ir check); 1.18 % and 1.37 % in release 1.2 |
+| static IR drop | at most 2.5 % per rail | 1.50 % on VDD, 1.34 % on VSS (sign-off ir check) |
 | SLVT cells | at most 32 % of instances | 5.3 % |
 | DRC and LVS | no error class beyond a stock block's | both passed |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
@@ -56,16 +56,11 @@ C miss below, so `make layout-checks` fails and `make signoff` ends with make's 
   release 1.2, 24.0 % in release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours, and a search found no
   non-negative per-layer values under 21 % on these nets (`runs/correlation.rst`). The miss stands in
   `signoff/pending`.
-- Bank 4's macro clock pin has 64.9 ps of slew at TT in release 1.3 (the queue macro's had 62.0 ps in release 1.2)
-  under no limit, as below. The queue macro's clock pin had 62.0 ps of slew at TT in release 1.2 (its gate, the largest ICG, stands 29 um
-  away). Sign-off's 60 ps limit applies to register clock pins (54.78 ps in release 1.2, passed in release 1.3), so this pin is under no limit, and the
-  macro's inputs meet setup and hold. A move of the macro gates to their pins was tried at the tree stage (36.9 ps
-  there, `runs/trial_1_2.rst`) and is left for a later base, since release 1.3 changes only the function.
-- The global-route estimate misses hold on the queue's input registers fed from `prim_data` by up to 14.7 ps at FF
-  in scan shift in run `signoff_1_2` (`make hold-error`, not yet run on `signoff_1_3`), so the 18 ps target keeps 3.3 ps of guard over zero
-  where the rule of review row R11-3 asks for 5 ps and now gives 20 ps. No endpoint was under the ECO's 5 ps margin
-  on extracted wires before the ECO in that run (worst +9.8 ps at FF). Release 1.3 keeps the 18 ps target, since
-  it changes only the function.
+- Bank 4's macro clock pin has 64.9 ps of slew at TT in run `signoff_1_3` (the queue macro's had 62.0 ps in
+  release 1.2). Sign-off's 60 ps limit applies to register clock pins, which pass, so this pin is under no limit,
+  and the macro's inputs meet setup and hold (at least +126.4 ps at SS and +15.7 ps at FF into the bank macros,
+  `make macro-paths` on that run). A move of the macro gates to their pins was tried at the tree stage (36.9 ps
+  there, `runs/trial_1_2.rst`) and was not taken into release 1.3.
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
   margin of 5 ps has to cover the difference; its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
