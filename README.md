@@ -49,13 +49,14 @@ power. The 64.02 mW includes the specification's fixed 26 mW for the macros (3 m
 ## Open items
 
 Releases 1.0 (commit 8e27d5a, run `signoff_1_0b`), 1.1 (0bcc547, `signoff_1_1c`), 1.2 (c4c2c01, `signoff_1_2`)
-and 1.3 (2310ae5, `signoff_1_3`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off against every target, because of the
-C miss below, so `make layout-checks` fails and `make signoff` ends with make's error status.
+and 1.3 (2310ae5, `signoff_1_3`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off
+against every target, because of the C miss below, so `make layout-checks` fails and `make signoff` ends with
+make's error status.
 
 - The pre-route wire C misses its 90th-percentile limit, 23.6 % against 20 % in run `signoff_1_3` (23.1 % in
-  release 1.2, 24.0 % in release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours, and a search found no
-  non-negative per-layer values under 21 % on these nets (`runs/correlation.rst`). The miss stands in
-  `signoff/pending`.
+  release 1.2, 24.0 % in release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours,
+  and a search found no non-negative per-layer values under 21 % on these nets (`runs/correlation.rst`). The
+  miss stands in `signoff/pending`.
 - Bank 4's macro clock pin has 64.9 ps of slew at TT in run `signoff_1_3` (the queue macro's had 62.0 ps in
   release 1.2). Sign-off's 60 ps limit applies to register clock pins, which pass, so this pin is under no limit,
   and the macro's inputs meet setup and hold (at least +126.4 ps at SS and +15.7 ps at FF into the bank macros,
