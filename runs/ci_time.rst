@@ -180,4 +180,7 @@ cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
 2310ae5  8      18 min 45 s  release 1.3 as a new base, the delivered RTL and
                              bench in the tree; beside the first 23 minutes of
                              its release run (8 threads)
+93d2a82  8      18 min 02 s  release 1.3's record completed, the throughput
+                             range of the specification; nothing else ran
+                             beside it
 =======  =====  ===========  ==================================================
