@@ -9,10 +9,10 @@ east edge, and is programmed over AHB-Lite on the south edge. The ports and
 registers are specified in the Tile binner interface document, and here we
 cover what the chip needs around the block.
 
-The layout figures come from the release 1.0 run, ``signoff_1_0b`` in the
-run table, and its final database also gave the hand-off views described at
-the end. The sign-off command passed on that run, and the README lists what
-our own checks still miss.
+The layout figures come from release 1.3's run, ``signoff_1_3`` in the run
+table (commit 2310ae5), and its final database also gave the hand-off views
+described at the end. The sign-off command passed on that run, and the README
+lists what our own checks still miss.
 
 Clocks
 ------
@@ -32,21 +32,23 @@ crossings to one core period, and that bound is in the hand-off SDC.
 
 We want the chip's tree to balance the block by its mean register latency,
 like any other group of flops. So we refer every port budget in the hand-off
-SDC to one register whose latency lies within 0.2 ps of the mean latency of
+SDC to one register whose latency lies within 1 ps of the mean latency of
 all the block's registers (macros left out, early and late arrival averaged)
 at every corner (``-reference_pin`` in the SDC). The chip must therefore
 deliver each clock to the block's pin earlier than to the flops that
 exchange data with the block, by that mean latency. For example, at SS a
 flop of the geometry pipe that drives ``prim_data`` gets ``core_clk``
-290.2 ps after the block's pin does. The means, from the routed database of
-run ``signoff_1_0b``:
+270.7 ps after the block's pin does. The means, from the routed database of
+run ``signoff_1_3``, and the reference registers' own latency:
 
-=================  ===========  ===========  ===========
-clock              SS           TT           FF
-=================  ===========  ===========  ===========
-core_clk, mean     290.2 ps     235.5 ps     207.7 ps
-fabric_clk, mean   124.6 ps     100.6 ps     88.4 ps
-=================  ===========  ===========  ===========
+=====================  ===========  ===========  ===========
+clock                  SS           TT           FF
+=====================  ===========  ===========  ===========
+core_clk, mean         270.7 ps     218.0 ps     190.9 ps
+core_clk, reference    270.7 ps     217.9 ps     191.0 ps
+fabric_clk, mean       99.2 ps      78.2 ps      67.8 ps
+fabric_clk, reference  99.7 ps      78.0 ps      67.0 ps
+=====================  ===========  ===========  ===========
 
 The chip sees the spread around that mean as part of each port's budget. It
 is the block's insertion delay and skew, which we measure from the clock pin
@@ -56,22 +58,25 @@ to every register and macro clock pin, with the extracted parasitics and the
 ==============  ======  ==============  ==============  =========  ==================
 clock           corner  latest arrival  earliest        skew       macro clock pins
 ==============  ======  ==============  ==============  =========  ==================
-core_clk        SS      339.8 ps        287.0 ps        52.8 ps    309.6 to 325.1 ps
-core_clk        TT      279.9 ps        233.4 ps        46.6 ps    249.1 to 266.4 ps
-core_clk        FF      249.7 ps        205.4 ps        44.4 ps    217.6 to 236.7 ps
-fabric_clk      SS      142.8 ps        129.0 ps        13.9 ps    none
-fabric_clk      TT      116.8 ps        103.5 ps        13.3 ps    none
-fabric_clk      FF      103.6 ps        90.4 ps         13.2 ps    none
+core_clk        SS      315.4 ps        250.6 ps        64.8 ps    250.6 to 273.4 ps
+core_clk        TT      253.7 ps        198.0 ps        55.7 ps    198.0 to 217.9 ps
+core_clk        FF      223.6 ps        170.2 ps        53.3 ps    170.2 to 188.7 ps
+fabric_clk      SS      115.9 ps        97.9 ps         18.0 ps    none
+fabric_clk      TT      91.7 ps         76.3 ps         15.4 ps    none
+fabric_clk      FF      80.0 ps         65.4 ps         14.7 ps    none
 ==============  ======  ==============  ==============  =========  ==================
 
 Scan shift gives the same figures. Both clocks meet the specification's
 limits of 350 ps and 80 ps at every corner. The tightest is the core clock's
-insertion at SS, with 10.2 ps to spare.
+skew at SS, with 15.2 ps to spare. The macros are clocked ahead of the
+registers on purpose, so that their inputs need less hold delay, and the
+earliest core_clk arrival is a macro clock pin at every corner.
 
 The Liberty models give the clock pins' latency without derate as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 257.9 to
-318.7 ps at SS, 209.6 to 263.2 ps at TT, 185.0 to 235.4 ps at FF, rising
-edge). Inside the block we assume 35 ps of setup and 8 ps of hold
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (core_clk 226.6 to
+295.4 ps at SS, 179.4 to 238.3 ps at TT, 154.3 to 210.4 ps at FF;
+fabric_clk 74.2 to 95.7 ps at SS, 60.9 to 78.6 ps at TT, 53.9 to 70.2 ps at
+FF; rising edge). Inside the block we assume 35 ps of setup and 8 ps of hold
 uncertainty on both clocks, and our constraints drive both clock pins like a
 BUFx8 of the kit, as we expect of the GPU clock spine.
 
@@ -148,8 +153,8 @@ period outside.
 
 Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
 deep on the outline, at a pitch of 0.096 um or more. Spans are given between
-pin centres, from the final layout of run ``signoff_1_0b`` (the same as in
-run ``signoff_1_0``):
+pin centres, from the final layout of run ``signoff_1_3`` (the same in every
+release since release 1.0):
 
 =======  =====  =====  ======================  ===================================================
 edge     layer  pins   span                    ports
@@ -195,7 +200,7 @@ netlists.
 The kit's scan flop has only an inverted output, so a chain inverts when it
 passes through an odd number of them. For example, chain 0 has 1,062 flops
 and does not invert, and chain 1 has 1,063 and does. The chains of run
-``signoff_1_0b`` (the same as in run ``signoff_1_0``):
+``signoff_1_3``:
 
 =========  ==========  ======  ==========
 chains     clock       flops   inverting
@@ -206,10 +211,10 @@ chains     clock       flops   inverting
 6 to 9     core_clk    1,063   yes
 10         core_clk    1,062   no
 11 to 14   core_clk    1,063   yes
-15         fabric_clk  292     no
+15         fabric_clk  295     yes
 =========  ==========  ======  ==========
 
-The 16,234 scan flops shift through their longest chain in 1,063 cycles, or
+The 16,237 scan flops shift through their longest chain in 1,063 cycles, or
 10.6 us at 100 MHz. We stitch the chains again in every run, so take their lengths and
 polarity from the views of the run that is integrated (``scan_chains.txt``
 in the build folder).
@@ -219,33 +224,33 @@ Power
 
 The block has one supply pair, VDD and VSS. Our grid is M1 and M2 rails
 under M8 straps over the macros and a mesh of M9 straps. The M9 straps are
-the block's supply pins, and the chip connects to them. There are 17
+the block's supply pins, and the chip connects to them. There are 18
 VDD and 17 VSS straps, 1.6 um wide, running from y 2.1 to 188.2 um, in pairs
 placed over each macro, each channel and the rows between them, and one
-0.4 um VSS strap near the east edge.
+0.4 um VSS strap near the east edge, from y 104.2 to 188.0 um.
 
 Static IR drops add up through a hierarchy, so we share the limit between
 the levels. The block's share is 2.5 % of the supply per rail, measured from
 its M9 pins down to the cells. Sign-off's IR check of run
-``signoff_1_0b``, fed over the M9 pins, gave:
+``signoff_1_3``, fed over the M9 pins, gave:
 
 ======  ============  =========================================
 rail    drop          worst place
 ======  ============  =========================================
-VDD     2.08 %        14.5 mV, a flop of the input queue near (49.9, 35.9) um
-VSS     1.52 %        10.6 mV, a clock buffer near (195.8, 167.9) um
+VDD     1.50 %        10.5 mV, a clock gate driver near (105.5, 158.0) um
+VSS     1.34 %        9.35 mV, a clock gate driver near (195.8, 159.3) um
 ======  ============  =========================================
 
 The check ran at TT (0.7 V). Sign-off's power check of the same run gives
-72.6 mW at TT on the workload run, of which 37.2 mW is in the SRAM macros
-and 16.6 mW in the clock network. This power is an estimate, because it
+64.0 mW at TT on the workload run, of which 35.8 mW is in the SRAM macros
+and 9.5 mW in the clock network. This power is an estimate, because it
 rests on the kit's abstract SRAM model (section SRAM timing), and it
 includes 26 mW that the check adds from the specification's fixed macro
 figures, 3 mW for each bank macro and 2 mW for the queue macro. The drop of
 the chip's grid down to the M9 straps adds to the block's, so the chip's
 budget per rail must hold both.
 For example, a chip that allows 2.5 % per rail from its bumps to the cells
-leaves its own grid 0.42 % on VDD above this block.
+leaves its own grid 1.00 % on VDD above this block.
 
 SRAM timing
 -----------
@@ -254,7 +259,7 @@ The kit gives the SRAM macros (fakeram_256x128 and fakeram7_64x256) a
 typical timing view only. It has no slow or fast view, so our constraints
 derate the typical one by 10 % at every corner. Every figure that rests on
 those views is an estimate: the timing of every path into or out of a macro,
-the hold at the 1,368 macro inputs, and the 37.2 mW of macro power. Because
+the hold at the 1,368 macro inputs, and the 35.8 mW of macro power. Because
 we register every primitive and AXI port at the edge, no port's path passes
 through a macro, so the port budgets and the Liberty models' port arcs do
 not rest on those views.
@@ -263,7 +268,7 @@ Throughput and latency
 ----------------------
 
 The bench measures these figures on the RTL in the sign-off run
-(``signoff_1_0b``, bench check), over a window after the pipeline fills and
+(``signoff_1_3``, bench check), over a window after the pipeline fills and
 before the flush, with the AXI slave ready every cycle:
 
 =====================================================  ============  ==========
@@ -338,17 +343,20 @@ view                         how it is produced                          how it 
                              routed tree; times in ps
 ===========================  ==========================================  ==========================================
 
-``make handoff-check`` passed on the views of the release run
-(``signoff_1_0b``), with all 16 of its checks. Read with the hand-off
+``make handoff-check`` passed on the views of release 1.3's run
+(``signoff_1_3``), with all 16 of its checks. Read with the hand-off
 netlist and SPEF in OpenSTA, the functional SDC links and gives the block's
-own timing. The check was also seen to fail on the views as an earlier run
-first built them (LEF obstructions, netlist with SLVT fill cells, a Liberty
+own timing. In release 1.0 the check was also seen to fail on the views as
+an earlier run first built them (LEF obstructions, netlist with SLVT fill cells, a Liberty
 syntax error in every model, no scan shift SDC), and on a damaged copy of
 the views (a pin and the M7 obstruction taken out of the LEF, the TT model
 deleted, a ``source`` line added to the functional SDC), where it failed on
 exactly those three views. For the chip's own sign-off we
 recommend flat timing with the netlist, SPEF and SDC, and the Liberty models
-for planning and for the chip's tree.
+for planning and for the chip's tree. In sign-off of run ``signoff_1_3`` the
+block's own worst slacks are +48.6 ps of setup at SS and +7.8 ps of hold at
+FF, so a flat chip run whose conditions inside the block (clock driver, OCV,
+parasitics) differ from ours by more than that misses inside the block.
 
 A Liberty model's port figures are written with the port delays, loads,
 derates and clock uncertainty of its SDC set aside. ``make handoff-check`` compares them with the
@@ -357,13 +365,13 @@ driver, no derate, no uncertainty), on nine ports at every corner: the setup
 and hold arcs of ``prim_valid``, ``prim_data[0]``, ``prim_data[127]``,
 ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``ahb_sel``,
 ``ahb_addr[0]`` and ``ahb_wdata[31]``. The tolerance is 2 ps, and all 54
-figures of the release run's views agreed exactly at the 0.1 ps that the
+figures of run ``signoff_1_3``'s views agreed exactly at the 0.1 ps that the
 comparison prints.
 
 The models do not carry the block's 5 % OCV. Under sign-off's conditions
-(5 % OCV and a BUFx2 driving each input) the same paths need up to 54.6 ps
-more setup (``prim_valid`` at SS) and up to 28.9 ps more hold
-(``ahb_addr[0]`` at SS), so a chip that times the block by its models keeps
+(5 % OCV and a BUFx2 driving each input) the same paths need up to 43.9 ps
+more setup (``prim_valid`` at SS) and up to 18.8 ps more hold
+(``axi_bvalid`` at SS), so a chip that times the block by its models keeps
 that much margin on these ports. The reset pins' setup arcs come from the
 block's ``set_max_delay`` bounds, less the clock latency, and are no timing
 requirement, because both resets are asynchronous.
