@@ -107,11 +107,11 @@ released base's fingerprint (`runs/fingerprint_check.rst`).
 
 The detailed router held 42,083 MB in the route stage of release 1.0's run `signoff_1_0b` on 8 threads, and its
 post-route ECO, which then routed in the same session as its timing data, 47,145 MB with a swap file added by hand.
-The ECO now routes in a session that holds only the database. In release 1.2's run `signoff_1_2` the routers
-reported peaks of 41,765 MB (route) and 40,477 MB (ECO), the memory sampler's largest resident sets were
-41,750 MB and 40,322 MB, and every other OpenROAD session stayed under 7.2 GB, on the 47.2 GiB machine without swap
-(`runs/signoff_1_2.rst`; release 1.1's run `signoff_1_1c` peaked at 40,695 and 39,754 MB; earlier runs in
-`runs/route_memory.rst` and the run records). `make signoff`, `route` and `eco` stop on a machine with
+The ECO now routes in a session that holds only the database. In release 1.3's run `signoff_1_3` the routers
+reported peaks of 41,539 MB (route) and 40,149 MB (ECO), the memory sampler's largest resident sets were
+41,470 MB and 39,997 MB, and every other OpenROAD session stayed under 7.1 GB, on the 47.2 GiB machine without swap
+(`runs/signoff_1_3_compare.txt`; release 1.2's run `signoff_1_2` peaked at 41,765 and 40,477 MB, release 1.1's
+`signoff_1_1c` at 40,695 and 39,754 MB; earlier runs in `runs/route_memory.rst` and the run records). `make signoff`, `route` and `eco` stop on a machine with
 less than 46 GiB (49,392 MB) of memory and swap together, 18 % above the largest router peak so far (41,765 MB).
 
 ## Test
@@ -122,7 +122,7 @@ add to CI the patch's strict application and the bench sign-off and reset run on
 judges what is delivered. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
 coverage and mutants) beside `make global-place`, the early sign-off, the floorplan and scan check and a
 four-state reset run on `design.json` (both also on a damaged input, which must fail), and the correlation search's
-test. All 8 steps passed in 18 min 45 s on commit 2310ae5, from a fresh clone with an empty `HOME`
+test. All 8 steps passed in 18 min 02 s on commit 93d2a82, from a fresh clone with an empty `HOME`
 (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
 `+test=NAME` selects one run.
 
