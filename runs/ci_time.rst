@@ -183,4 +183,6 @@ cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
 93d2a82  8      18 min 02 s  release 1.3's record completed, the throughput
                              range of the specification; nothing else ran
                              beside it
+65f3f1f  8      16 min 18 s  integration notes and README at release 1.3's
+                             figures; nothing else ran beside it
 =======  =====  ===========  ==================================================
