@@ -122,13 +122,27 @@ odb::dbBlockage_create $block {*}$keepout
 cut_rows_under {*}$keepout
 
 # Pins
-# core_clk and core_rst_n stand at the south-west corner, where the clock spine arrives.
-set pin_width 0.048
+# core_clk and core_rst_n stand at the south-west corner, where the clock spine arrives. Each is an M5 wire of
+# the layer's minimum width, centred on the M5 track nearest its place: the kit's rule deck allows no M5 width
+# that is an even multiple of the minimum (rule M5.W.3).
+set m5 [[$db getTech] findLayer M5]
+set pin_width [um [$m5 getWidth]]
 set pin_depth 0.24
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_margin + 1.0}] [expr {$pin_depth / 2}]] \
-  -pin_size [list $pin_width $pin_depth]
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$die_margin + 2.0}] [expr {$pin_depth / 2}]] \
-  -pin_size [list $pin_width $pin_depth]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+proc m5_track_near {x} {
+  global m5_tracks
+  set best [lindex $m5_tracks 0]
+  foreach track $m5_tracks {
+    if {abs($track - [dbu $x]) < abs($best - [dbu $x])} {
+      set best $track
+    }
+  }
+  return [um $best]
+}
+foreach {name offset} {core_clk 1.0 core_rst_n 2.0} {
+  place_pin -pin_name $name -layer M5 -location [list [m5_track_near [expr {$die_margin + $offset}]] [expr {$pin_depth / 2}]] \
+    -pin_size [list $pin_width $pin_depth]
+}
 
 set west_pins [bterm_names prim_*]
 set east_pins [bterm_names axi_*]
