@@ -10,6 +10,22 @@ task automatic recover_from_core_reset(input string what);
   restore_l2();
   wait_core_cycles(320);
   wait_idle(what);
+  expect_cleared_by_core_reset(what);
+endtask
+
+// A core reset clears the counters, OVERFLOW and AXI_ERROR, and nothing counts again until a START is
+// carried out (tile binner interface, sections STATUS and Resets). Read once the core is idle after the
+// clear walk, before any START.
+task automatic expect_cleared_by_core_reset(input string what);
+  logic [31:0] status;
+  read_register(REG_STATUS, status);
+  if (status[STATUS_OVERFLOW] !== 1'b0 || status[STATUS_AXI_ERROR] !== 1'b0)
+    fail($sformatf("%s: STATUS %h, OVERFLOW or AXI_ERROR not cleared by the core reset", what, status));
+  expect_register(REG_PRIMS, 32'h0, $sformatf("%s: PRIMS", what));
+  expect_register(REG_APPENDS, 32'h0, $sformatf("%s: APPENDS", what));
+  expect_register(REG_DROPPED, 32'h0, $sformatf("%s: DROPPED", what));
+  expect_register(REG_BLOCKS, 32'h0, $sformatf("%s: BLOCKS", what));
+  expect_register(REG_AXI_ERRORS, 32'h0, $sformatf("%s: AXI_ERRORS", what));
 endtask
 
 // Sustained workload
@@ -746,6 +762,7 @@ task automatic test_reset_core();
   load_case("workload", traffic);
   load_case("small", small_id);
   wait_idle("clear walk");
+  expect_cleared_by_core_reset("after power-on");
 
   // Mid-traffic, with writes outstanding and a W ahead of its AW
   l2.b_latency_min = 80;
