@@ -187,6 +187,34 @@ for bterm in block.getBTerms():
 record("pins", not misplaced, "; ".join(misplaced[:8]) + (f" and {len(misplaced) - 8} more" if len(misplaced) > 8 else "")
        if misplaced else f"{sum(1 for bterm in block.getBTerms() if bterm.getSigType() not in ('POWER', 'GROUND'))} pins on their sides")
 
+# Pin widths
+# On M4 to M7 the kit's rule deck allows a width across the layer's direction only as an odd multiple of the
+# layer's minimum width, and at most 20 times the minimum (rules W.1 to W.3 of each layer). Sign-off's drc reads
+# sampled windows of a die this large, so every port's pin shapes are judged here, on the floorplan's drawing.
+WIDTH_RULE_LAYERS = ("M4", "M5", "M6", "M7")
+MAX_WIDTH_FACTOR = 20
+wrong_width = []
+pin_shapes = 0
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            pin_shapes += 1
+            layer = box.getTechLayer()
+            name = layer.getName() if layer is not None else "no layer"
+            if name not in WIDTH_RULE_LAYERS:
+                wrong_width.append(f"{bterm.getName()} on {name}, which this check has no width rule for")
+                continue
+            across = box.getDY() if layer.getDirection() == "HORIZONTAL" else box.getDX()
+            minimum = layer.getWidth()
+            if across % minimum or (across // minimum) % 2 == 0 or across > MAX_WIDTH_FACTOR * minimum:
+                wrong_width.append(f"{bterm.getName()} on {name} is {um(across):.3f} um wide (odd multiples "
+                                   f"of {um(minimum):.3f} um up to {um(MAX_WIDTH_FACTOR * minimum):.3f} um)")
+record("pin_widths", not wrong_width and pin_shapes > 0,
+       "; ".join(wrong_width[:8]) + (f" and {len(wrong_width) - 8} more" if len(wrong_width) > 8 else "")
+       if wrong_width else f"{pin_shapes} pin shapes, each an odd multiple of its layer's minimum width")
+
 # Routing layers
 low, high = block.getMinRoutingLayer(), block.getMaxRoutingLayer()
 names = [layer.getName() for layer in database.getTech().getLayers() if layer.getRoutingLevel() in (low, high) and layer.getRoutingLevel()]

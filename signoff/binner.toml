@@ -94,6 +94,13 @@ command = "scripts/check_floorplan.sh"
 says = "FAIL  pins"
 
 [[fault]]
+name = "pin_even_width"
+build = "openroad -python -exit -no_init tests/faults/floorplan_misplaced.py build/binner/3_place.odb build/binner/3_place.odb"
+needs = ["build/binner/3_place.odb"]
+command = "scripts/check_floorplan.sh"
+says = "FAIL  pin_widths"
+
+[[fault]]
 name = "spare_in_halo"
 build = "openroad -python -exit -no_init tests/faults/floorplan_misplaced.py build/binner/3_place.odb build/binner/3_place.odb"
 needs = ["build/binner/3_place.odb"]
