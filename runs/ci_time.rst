@@ -185,4 +185,8 @@ cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
                              beside it
 65f3f1f  8      16 min 18 s  integration notes and README at release 1.3's
                              figures; nothing else ran beside it
+7780908  9      18 min 10 s  corner pins at M5's minimum width, the floorplan
+                             check's pin widths and their fault step, the
+                             bench's reads after a core reset; beside the first
+                             25 minutes of a make signoff (8 threads)
 =======  =====  ===========  ==================================================

@@ -69,6 +69,15 @@ make's error status.
   final stage reports no slew, so a reroute that lands on thin metal is seen only by the sign-off command (as in
   release 1.3's ECO trial, where a scan-enable leaf reached 0.57 ns; `runs/eco_1_3_trial.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated (specification, section Power).
+- Release 1.3's GDS (run `signoff_1_3`) breaks the kit's rule M5.W.3 at the pins of `core_clk` and `core_rst_n`,
+  which its floorplan drew 0.048 um wide, twice M5's minimum; a run of the flow's rule deck over the whole die
+  found them at (3.160, 0.240) and (4.160, 0.240) um. Sign-off's drc passed on it because on a die this large it
+  reads a sampled set of 10 um windows, and its draw did not cover that corner. From commit 4bf12ac the tree
+  draws both pins at the minimum width on an M5 track, and the floorplan check judges every pin's width (CI).
+  The project runs no rule deck over the whole die of its own, since that is sign-off's drc check.
+- The floorplan fault script's part that should turn the first bank macro back to R0 picks the clock gate
+  `gen_bank[0].u_bank.u_macro_gate.u_icg` (its name matches `*u_bank*u_macro*` too), so the floorplan check's
+  `banks` item has not been seen to fail; its `pins`, `pin_widths` and `spares` items have.
 
 ## Releases 1.2 and 1.3
 
@@ -121,8 +130,9 @@ The delivered configuration is release 1.3, the tree's own `rtl/` and `tb/` as `
 add to CI the patch's strict application and the bench sign-off and reset run on the patched copy, since CI
 judges what is delivered. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
 coverage and mutants) beside `make global-place`, the early sign-off, the floorplan and scan check and a
-four-state reset run on `design.json` (both also on a damaged input, which must fail), and the correlation search's
-test. All 8 steps passed in 18 min 02 s on commit 93d2a82, from a fresh clone with an empty `HOME`
+four-state reset run on `design.json` (both also on a damaged input, which must fail, the floorplan check twice:
+for a misplaced pin and for a pin drawn at twice its layer's minimum width), and the correlation search's
+test. All 9 steps passed in 18 min 10 s on commit 7780908, from a fresh clone with an empty `HOME`
 (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
 `+test=NAME` selects one run.
 
