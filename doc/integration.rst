@@ -151,18 +151,19 @@ edge, and for the outputs the chip must meet its receiving flop's hold. In
 scan shift every port falls in the last row, which gives 4 ns of the 10 ns
 period outside.
 
-Every signal pin is a shape 24 nm wide (48 nm for ``core_clk``) and 84 nm
-deep on the outline, at a pitch of 0.096 um or more. Spans are given between
-pin centres, from the final layout of run ``signoff_1_3`` (the same in every
-release since release 1.0):
+Every signal pin is a shape 24 nm wide and 84 nm deep on the outline (240 nm
+deep for ``core_clk`` and ``core_rst_n``), at a pitch of 0.096 um or more.
+Spans are given between pin centres, from the final layout of run
+``signoff_1_3_1`` (release 1.3.1; until release 1.3 the two corner pins were
+48 nm wide, at x 3.160 and 4.160 um, and the other pins stood as now):
 
 =======  =====  =====  ======================  ===================================================
 edge     layer  pins   span                    ports
 =======  =====  =====  ======================  ===================================================
 west     M4     130    y 92.268 to 104.652 um  ``prim_valid``, ``prim_ready``, ``prim_data``
 east     M4     226    y 2.028 to 100.044 um   ``axi_*``
-south    M5     125    x 3.160 to 150.636 um   ``core_clk`` and ``core_rst_n`` at x 3.160 and
-                                               4.160 um, the other 123 from x 47.436 um:
+south    M5     125    x 3.180 to 150.636 um   ``core_clk`` and ``core_rst_n`` at x 3.180 and
+                                               4.140 um, the other 123 from x 47.436 um:
                                                ``ahb_*``, ``irq``, the test ports,
                                                ``fabric_clk`` and ``fabric_rst_n``
 =======  =====  =====  ======================  ===================================================

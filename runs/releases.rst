@@ -5,18 +5,21 @@ Each release is named by the commit that its release run was built from and by t
 ``make signoff THREADS=8`` in a fresh clone of the commit with an empty build folder, and its record holds the
 figures. The repository carries no tags, so the commit is the only name that reaches every checkout.
 
-=======  ========  ================  ==============================================  ===========================
-release  commit    run               sign-off                                        record
-=======  ========  ================  ==============================================  ===========================
-1.0      8e27d5a   ``signoff_1_0b``  SIGNOFF PASS, correlation miss listed           ``runs/signoff_1_0b.rst``
-1.1      0bcc547   ``signoff_1_1c``  SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_1c.rst``
-                                     miss listed
-1.2      c4c2c01   ``signoff_1_2``   SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_2.rst``
-                                     miss listed; base fingerprint
-                                     ``runs/base_fingerprint_1_2``
-1.3      2310ae5   ``signoff_1_3``   SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_3.rst``
-                                     miss listed; new base with DROP and two
-                                     mends; ``runs/base_fingerprint_1_3``
-=======  ========  ================  ==============================================  ===========================
+=======  ========  ==================  ==============================================  ===========================
+release  commit    run                 sign-off                                        record
+=======  ========  ==================  ==============================================  ===========================
+1.0      8e27d5a   ``signoff_1_0b``    SIGNOFF PASS, correlation miss listed           ``runs/signoff_1_0b.rst``
+1.1      0bcc547   ``signoff_1_1c``    SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_1c.rst``
+                                       miss listed
+1.2      c4c2c01   ``signoff_1_2``     SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_2.rst``
+                                       miss listed; base fingerprint
+                                       ``runs/base_fingerprint_1_2``
+1.3      2310ae5   ``signoff_1_3``     SIGNOFF PASS and release bars, correlation      ``runs/signoff_1_3.rst``
+                                       miss listed; new base with DROP and two
+                                       mends; ``runs/base_fingerprint_1_3``
+1.3.1    7780908   ``signoff_1_3_1``   SIGNOFF PASS, correlation miss listed; release  ``runs/signoff_1_3_1.rst``
+                                       bars not run; release 1.3's function with
+                                       the corner pins at M5's minimum width
+=======  ========  ==================  ==============================================  ===========================
 
-To build a release, check out its commit (``git checkout 2310ae5``) in a fresh clone and run ``make signoff``.
+To build a release, check out its commit (``git checkout 7780908``) in a fresh clone and run ``make signoff``.

@@ -12,16 +12,16 @@ binner,bench_sliver_appends_per_kcycle,1933
 binner,bench_sprite5x3_appends_per_kcycle,3550
 binner,bench_sprite64_appends_per_kcycle,3284
 binner,bench_w_beats_per_kcycle,805
-binner,cell_area_um2,18251.4
+binner,cell_area_um2,18274
 binner,core_area_um2,55261
 binner,die_area_um2,57366.5
 binner,excepted_endpoints,1084
 binner,exceptions,18
-binner,hold_slack_ns,0.007847
+binner,hold_slack_ns,0.008973
 binner,max_delays_ns,13.528
 binner,period_ns,1.176
-binner,power_mw,64.0197
-binner,setup_slack_ns,0.048632
+binner,power_mw,64.209
+binner,setup_slack_ns,0.050843
 binner,synth_cells,109851
 binner,timed_endpoints,68393
-binner,wire_length_um,855374
+binner,wire_length_um,855688

@@ -14,6 +14,12 @@ in a fresh clone of that commit (`runs/signoff_1_3.rst`), which gave SIGNOFF PAS
 passed the release bars (29); `make power-breakdown`, `make macro-paths` and `make hold-error` ran on that run's
 build folder after it ended. Every release is listed by commit and run in `runs/releases.rst`.
 
+Release 1.3.1 is commit 7780908: release 1.3's RTL with the pins of `core_clk` and `core_rst_n` redrawn at M5's
+minimum width (open items). Its run `signoff_1_3_1`, one `make signoff THREADS=8` in a fresh clone, gave SIGNOFF
+PASS (28 checks) with setup +50.8 ps, hold +9.0 ps, 64.21 mW, clock insertion 329.3 ps and skew 66.0 ps at SS,
+IR 1.49 % and 127,463 cells in 3 h 56.0 min (`runs/signoff_1_3_1.rst`); its release bars were not run. The table
+keeps release 1.3's figures.
+
 | target | required | measured |
 | --- | --- | --- |
 | setup, extracted | 1.176 ns, 35 ps uncertainty | +48.6 ps (sign-off); +48.6 ps at SS, +192.2 ps at TT, +255.8 ps at FF (ECO report) |
@@ -32,7 +38,7 @@ build folder after it ended. Every release is listed by commit and run in `runs/
 | outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.92 % at the floorplan (56.6 % after the ECO) |
 | static IR drop | at most 2.5 % per rail | 1.50 % on VDD, 1.34 % on VSS (sign-off ir check) |
 | SLVT cells | at most 32 % of instances | 5.3 % |
-| DRC and LVS | no error class beyond a stock block's | both passed |
+| DRC and LVS | no error class beyond a stock block's | both passed; drc reads 124 of the die's 620 windows of 10 um, and release 1.3's GDS breaks M5.W.3 at two pins outside them (open items) |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
 | data slew and load | Liberty's and the SDC's (320 ps) | met at every corner (sign-off electrical check) |
 | pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.4 % and 23.6 % (C missed) |
@@ -49,7 +55,7 @@ power. The 64.02 mW includes the specification's fixed 26 mW for the macros (3 m
 ## Open items
 
 Releases 1.0 (commit 8e27d5a, run `signoff_1_0b`), 1.1 (0bcc547, `signoff_1_1c`), 1.2 (c4c2c01, `signoff_1_2`)
-and 1.3 (2310ae5, `signoff_1_3`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off
+1.3 (2310ae5, `signoff_1_3`) and 1.3.1 (7780908, `signoff_1_3_1`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off
 against every target, because of the C miss below, so `make layout-checks` fails and `make signoff` ends with
 make's error status.
 
@@ -61,7 +67,8 @@ make's error status.
   release 1.2). Sign-off's 60 ps limit applies to register clock pins, which pass, so this pin is under no limit,
   and the macro's inputs meet setup and hold (at least +126.4 ps at SS and +15.7 ps at FF into the bank macros,
   `make macro-paths` on that run). A move of the macro gates to their pins was tried at the tree stage (36.9 ps
-  there, `runs/trial_1_2.rst`) and was not taken into release 1.3.
+  there, `runs/trial_1_2.rst`) and was not taken into release 1.3. In release 1.3.1's run `signoff_1_3_1` the
+  same pin has 83.0 ps at TT, also under no limit.
 - The ECO's repair judges its own nets on placement estimates of their wire, not on extracted wire, so its hold
   margin of 5 ps has to cover the difference; its slew repair sizes buffering on Steiner estimates too, and nets
   still over the limit on extracted wire are split by length; the ECO's report after rerouting is the check.
@@ -72,8 +79,10 @@ make's error status.
 - Release 1.3's GDS (run `signoff_1_3`) breaks the kit's rule M5.W.3 at the pins of `core_clk` and `core_rst_n`,
   which its floorplan drew 0.048 um wide, twice M5's minimum; a run of the flow's rule deck over the whole die
   found them at (3.160, 0.240) and (4.160, 0.240) um. Sign-off's drc passed on it because on a die this large it
-  reads a sampled set of 10 um windows, and its draw did not cover that corner. From commit 4bf12ac the tree
-  draws both pins at the minimum width on an M5 track, and the floorplan check judges every pin's width (CI).
+  reads 124 of 620 windows of 10 um, and its draw did not cover that corner. From commit 4bf12ac the tree draws
+  both pins at the minimum width on an M5 track, and the floorplan check judges every pin's width (CI). On
+  release 1.3.1's build, sign-off's drc with seeds 103 (whose windows hold `core_clk`'s pin), 104 and 105 passed
+  too; with the run's own draw they cover at most 496 of the 620 windows, so the die has not been checked whole.
   The project runs no rule deck over the whole die of its own, since that is sign-off's drc check.
 - The floorplan fault script's part that should turn the first bank macro back to R0 picks the clock gate
   `gen_bank[0].u_bank.u_macro_gate.u_icg` (its name matches `*u_bank*u_macro*` too), so the floorplan check's
@@ -86,6 +95,8 @@ from this tree. It adds the early overflow interrupt, IRQ_STATUS.DROP with its e
 (specification, section Release 1.3: early overflow interrupt), and two mends: REFUSED is set at the fabric edge
 at which COMMAND_BUSY falls, and AXI_ERRORS stops at 0xFFFF (interface, sections Commands and STATUS).
 
+- Release 1.3.1 (commit 7780908, run `signoff_1_3_1`): release 1.3's RTL, the corner pins at M5's minimum
+  width, 64.21 mW, setup +50.8 ps and hold +9.0 ps at sign-off; release bars not run.
 - Release 1.3 (commit 2310ae5, run `signoff_1_3`): 64.02 mW, setup +48.6 ps and hold +7.8 ps at sign-off,
   base fingerprint `runs/base_fingerprint_1_3`; the two mends' bench tests fail on the RTL before them.
 - Release 1.2 (commit c4c2c01, run `signoff_1_2`): 60 spare groups placed by query after global placement
