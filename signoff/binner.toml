@@ -79,6 +79,11 @@ what = "unread_input"
 names = ["ahb_trans[0]"]
 reason = "the slave decodes only bit 1, so SEQ and NONSEQ are handled alike and BUSY like IDLE"
 
+# Own rules, run by drc on the whole layout
+# The flow's deck grows M5 and M7 along their own wires for the tip-to-tip rules, so it flags no gap there.
+[decks]
+own = ["signoff/decks/tip_to_tip.drc"]
+
 # Own checks on bad inputs
 [[fault]]
 name = "reset_sync_held"
@@ -108,6 +113,13 @@ command = "scripts/check_floorplan.sh"
 says = "FAIL  spares"
 
 # make fingerprint must have run on the unmoved base first, since the check compares with that fingerprint.
+[[fault]]
+name = "tip_gaps"
+build = "python3 tests/faults/tip_gaps.py build/binner/6_final.gds 20 build/binner/6_final.gds"
+needs = ["build/binner/6_final.gds"]
+command = "python3 scripts/check_tip_gaps.py build/binner/6_final.gds"
+says = "FAIL  M5.S.3"
+
 [[fault]]
 name = "base_cell_moved"
 build = "python3 tests/faults/base_cell_moved.py build/binner/6_final.odb build/binner/6_final.gds"
