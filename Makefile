@@ -106,9 +106,10 @@ include flow/late.mk
 # Global placement alone, for the landing checks
 include flow/ci.mk
 
-# Sign-off: the command beside the project's own layout checks and the read-back of the hand-off views
-# Both parts always run, so that every miss is reported, and the target fails if either fails. The base's
-# fingerprint is written first, for the release record and for a later metal-only ECO on this base.
+# Sign-off: the command beside the project's own layout checks, the read-back of the hand-off views and the
+# flow's deck on the whole die. Every part always runs, so that every miss is reported, and the target fails
+# if any fails. The base's fingerprint is written first, for the release record and for a later metal-only ECO
+# on this base.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -130,12 +131,16 @@ signoff: handoff
 	@mkdir -p $(LOGS)
 	$(MAKE) fingerprint
 	status=0; \
+	$(MAKE) drc-whole-die-deck > $(LOGS)/drc_whole_die_deck.log 2>&1 & deck=$$!; \
 	{ $(MAKE) layout-checks > $(LOGS)/layout_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) handoff-check > $(LOGS)/handoff_check.log 2>&1 && exit $$checks; } & own=$$!; \
 	signoff run signoff/binner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
+	wait $$deck; \
+	$(MAKE) drc-whole-die > $(LOGS)/drc_whole_die.log 2>&1 || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	tail -n 30 $(LOGS)/handoff_check.log; \
+	tail -n 40 $(LOGS)/drc_whole_die.log; \
 	exit $$status
 
 # Each RTL unit alone, for trial synthesis while the top is written
