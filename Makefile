@@ -131,12 +131,10 @@ signoff: handoff
 	@mkdir -p $(LOGS)
 	$(MAKE) fingerprint
 	status=0; \
-	$(MAKE) drc-whole-die-deck > $(LOGS)/drc_whole_die_deck.log 2>&1 & deck=$$!; \
 	{ $(MAKE) layout-checks > $(LOGS)/layout_checks.log 2>&1; checks=$$?; \
 	  $(MAKE) handoff-check > $(LOGS)/handoff_check.log 2>&1 && exit $$checks; } & own=$$!; \
 	signoff run signoff/binner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
-	wait $$deck; \
 	$(MAKE) drc-whole-die > $(LOGS)/drc_whole_die.log 2>&1 || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	tail -n 30 $(LOGS)/handoff_check.log; \

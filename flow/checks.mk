@@ -145,21 +145,17 @@ layout-faults:
 	  echo "layout-faults PASS: every fault was caught"
 
 # The flow's rule deck on the whole die
-# Sign-off's drc reads a fifth of this die's windows of 10 um. Here the deck runs as the flow ships it, in
-# KLayout's hierarchical mode on one thread, and every rule with a marker must be one that sign-off's drc
-# accepted in its windows. make signoff starts the deck beside the sign-off command and judges afterwards.
-.PHONY: drc-whole-die drc-whole-die-deck
+# Sign-off's drc reads a fifth of this die's windows of 10 um. Here the same deck runs on every window of
+# 20 um, each flat on one thread, and every rule with a marker must be one that sign-off's drc accepted in
+# its windows, so make signoff runs it after the sign-off command.
+.PHONY: drc-whole-die
 WHOLE_DIE_DIR := $(CHECKS_DIR)/drc_whole_die
 SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN)
-
-drc-whole-die-deck:
-	@mkdir -p $(WHOLE_DIE_DIR)
-	$(PYTHON) scripts/drc_whole_die.py --gds $(RESULTS)/6_final.gds --top $(DESIGN) --work $(WHOLE_DIE_DIR) --deck-only
 
 drc-whole-die:
 	@mkdir -p $(WHOLE_DIE_DIR)
 	$(PYTHON) scripts/drc_whole_die.py --gds $(RESULTS)/6_final.gds --top $(DESIGN) --work $(WHOLE_DIE_DIR) \
-	  --accepted $(SIGNOFF_OUT)/drc/violations.txt --signoff-report $(SIGNOFF_OUT)/report.json \
+	  --jobs $(THREADS) --accepted $(SIGNOFF_OUT)/drc/violations.txt --signoff-report $(SIGNOFF_OUT)/report.json \
 	  --result $(WHOLE_DIE_DIR)/result.txt
 
 # Power of the sign-off run by group, with savings estimates for release 1.1
