@@ -34,6 +34,10 @@ def rule_name(name, description):
     return name[:half] if len(name) % 2 == 0 and name[:half] == name[half:] else name
 
 
+def plain(name):
+    return (name or "").strip().strip("'\"").strip()
+
+
 def digest(*items):
     sha = hashlib.sha256()
     for item in items:
@@ -75,8 +79,8 @@ def finish(verdict, figure):
 def macro_pins(layout, top):
     """The macros have no layout in the GDS, so their LEF pins are drawn into their empty cells, as metal.
 
-    Returns, for each placed macro and metal, the box around its pins there: a marker of that metal's rules
-    inside it belongs to the abstract, not to the block.
+    Returns, for each placed macro and metal, the box around its pins there, grown by 1 nm: a marker of that
+    metal's rules inside it belongs to the abstract, not to the block.
     """
     outlines = {}
     for cell in layout.each_cell():
@@ -100,7 +104,7 @@ def macro_pins(layout, top):
     placed = []
     for instance in top.each_inst():
         for metal, box in outlines.get(instance.cell_index, {}).items():
-            placed.append((metal + ".", box.transformed(instance.dcplx_trans)))
+            placed.append((metal + ".", box.transformed(instance.dcplx_trans).enlarged(0.001, 0.001)))
     return placed
 
 
@@ -135,7 +139,7 @@ def run(window):
         database = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
         return at, f"no readable report for window {at} ({error})", []
-    names = {entry.findtext("name"): rule_name(entry.findtext("name"), entry.findtext("description"))
+    names = {plain(entry.findtext("name")): rule_name(entry.findtext("name"), entry.findtext("description"))
              for entry in database.iterfind("categories/category")}
     found = []
     for item in database.iterfind("items/item"):
@@ -146,7 +150,7 @@ def run(window):
             return at, f"a marker without a place in window {at}: {text[:80]}", []
         xs, ys = zip(*points)
         box = db.DBox(min(xs), min(ys), max(xs), max(ys))
-        rule = names.get(category) or rule_name(category, "")
+        rule = names.get(plain(category)) or rule_name(category, "")
         if box.touches(core) and not any(rule.startswith(metal) and box.inside(pins) for metal, pins in abstracts):
             found.append([rule, round(box.left, 4), round(box.bottom, 4),
                           round(box.right, 4), round(box.top, 4)])
