@@ -189,4 +189,12 @@ cfb4571  8      15 min 23 s  release 1.3's ECO takes its scan enable from the
                              check's pin widths and their fault step, the
                              bench's reads after a core reset; beside the first
                              25 minutes of a make signoff (8 threads)
+ba87b18  9      13 min 28 s  release 1.3.1's record, documents only
+11c38ec  14     18 min 02 s  tip-to-tip deck and whole-die deck (hierarchical
+                             version) with their five steps on drawn layouts;
+                             beside a make signoff's sign-off command (8
+                             threads) and the hierarchical deck
+d68aef4  14     17 min 16 s  whole-die deck by windows of 20 um; beside a make
+                             signoff's sign-off command (8 threads) and the
+                             windowed deck on release 1.3.1's die (5 jobs)
 =======  =====  ===========  ==================================================

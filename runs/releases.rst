@@ -22,4 +22,7 @@ release  commit    run                 sign-off                                 
                                        the corner pins at M5's minimum width
 =======  ========  ==================  ==============================================  ===========================
 
+Release 1.3.1's build was signed off again with our own rule checks in run ``signoff_1_3_1b`` (SIGNOFF PASS,
+``runs/signoff_1_3_1b.rst``), which also ran the rule deck on the whole die.
+
 To build a release, check out its commit (``git checkout 7780908``) in a fresh clone and run ``make signoff``.

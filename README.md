@@ -17,8 +17,9 @@ build folder after it ended. Every release is listed by commit and run in `runs/
 Release 1.3.1 is commit 7780908: release 1.3's RTL with the pins of `core_clk` and `core_rst_n` redrawn at M5's
 minimum width (open items). Its run `signoff_1_3_1`, one `make signoff THREADS=8` in a fresh clone, gave SIGNOFF
 PASS (28 checks) with setup +50.8 ps, hold +9.0 ps, 64.21 mW, clock insertion 329.3 ps and skew 66.0 ps at SS,
-IR 1.49 % and 127,463 cells in 3 h 56.0 min (`runs/signoff_1_3_1.rst`); its release bars were not run. The table
-keeps release 1.3's figures.
+IR 1.49 % and 127,463 cells in 3 h 56.0 min (`runs/signoff_1_3_1.rst`); its release bars were not run. Run
+`signoff_1_3_1b` signed the same build off again with our own rule checks, SIGNOFF PASS (29 checks), and ran the
+deck on the whole die (`runs/signoff_1_3_1b.rst`). The table keeps release 1.3's figures.
 
 | target | required | measured |
 | --- | --- | --- |
@@ -38,7 +39,7 @@ keeps release 1.3's figures.
 | outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.92 % at the floorplan (56.6 % after the ECO) |
 | static IR drop | at most 2.5 % per rail | 1.50 % on VDD, 1.34 % on VSS (sign-off ir check) |
 | SLVT cells | at most 32 % of instances | 5.3 % |
-| DRC and LVS | no error class beyond a stock block's | both passed; drc reads 124 of the die's 620 windows of 10 um, and release 1.3's GDS breaks M5.W.3 at two pins outside them (open items) |
+| DRC and LVS | no error class beyond a stock block's | both passed; drc reads 124 of the die's 620 windows of 10 um, and release 1.3's GDS breaks M5.W.3 at two pins outside them; release 1.3.1 in run `signoff_1_3_1b`: no M5 or M7 tip-to-tip gap on the whole die, and the deck on every window of the die finds 11 GATE.S.1 and 4 LIG.SDT.S.8 markers, in rules that sign-off accepts as a stock block's but did not meet in its windows (open items) |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
 | data slew and load | Liberty's and the SDC's (320 ps) | met at every corner (sign-off electrical check) |
 | pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.4 % and 23.6 % (C missed) |
@@ -57,7 +58,7 @@ power. The 64.02 mW includes the specification's fixed 26 mW for the macros (3 m
 Releases 1.0 (commit 8e27d5a, run `signoff_1_0b`), 1.1 (0bcc547, `signoff_1_1c`), 1.2 (c4c2c01, `signoff_1_2`)
 1.3 (2310ae5, `signoff_1_3`) and 1.3.1 (7780908, `signoff_1_3_1`) gave SIGNOFF PASS and stay buildable from their commits. None is signed off
 against every target, because of the C miss below, so `make layout-checks` fails and `make signoff` ends with
-make's error status.
+make's error status; on release 1.3.1 the whole-die deck fails too (below).
 
 - The pre-route wire C misses its 90th-percentile limit, 23.6 % against 20 % in run `signoff_1_3` (23.1 % in
   release 1.2, 24.0 % in release 1.1, 22.7 % in release 1.0). A per-layer value cannot see a net's neighbours,
@@ -77,13 +78,28 @@ make's error status.
   release 1.3's ECO trial, where a scan-enable leaf reached 0.57 ns; `runs/eco_1_3_trial.rst`).
 - Register groups whose gated clock runs while their flops hold are not regated (specification, section Power).
 - Release 1.3's GDS (run `signoff_1_3`) breaks the kit's rule M5.W.3 at the pins of `core_clk` and `core_rst_n`,
-  which its floorplan drew 0.048 um wide, twice M5's minimum; a run of the flow's rule deck over the whole die
-  found them at (3.160, 0.240) and (4.160, 0.240) um. Sign-off's drc passed on it because on a die this large it
-  reads 124 of 620 windows of 10 um, and its draw did not cover that corner. From commit 4bf12ac the tree draws
-  both pins at the minimum width on an M5 track, and the floorplan check judges every pin's width (CI). On
-  release 1.3.1's build, sign-off's drc with seeds 103 (whose windows hold `core_clk`'s pin), 104 and 105 passed
-  too; with the run's own draw they cover at most 496 of the 620 windows, so the die has not been checked whole.
-  The project runs no rule deck over the whole die of its own, since that is sign-off's drc check.
+  which its floorplan drew 0.048 um wide, twice M5's minimum. A run of the flow's rule deck over the whole die
+  found them at (3.160, 0.240) and (4.160, 0.240) um, outside the 124 of 620 windows of 10 um that sign-off's
+  drc reads on this die. From commit 4bf12ac the tree draws both pins at the minimum width on an M5 track, and
+  the floorplan check judges every pin's width (CI).
+- Sign-off's drc reads a fifth of the die, and stands in `signoff/pending` as a tool row. `make signoff` also
+  runs the same deck on every window of 20 um of the whole die (`make drc-whole-die`) and fails on a marker of
+  any rule that sign-off's drc did not accept in its windows. The deck as the flow ships it, hierarchical on
+  one thread, was stopped after over 36 minutes at the ACTIVE rules, so it is cut into windows. On release
+  1.3.1's die (run `signoff_1_3_1b`, 125,897 markers on 160 windows) it fails on two rules inside the kit's
+  cells that sign-off counts as a stock block's class but did not meet in its own windows: GATE.S.1, 11 markers
+  at (5.275, 61.815) um, and LIG.SDT.S.8, 4 markers near (180 to 182, 3.2 to 3.7) um. They are not mended,
+  and their cause in the placement was not looked for. No other rule outside sign-off's classes was found.
+- The flow's deck flags no tip-to-tip gap of M5 or M7 wires on adjacent tracks (M5.S.3, M5.S.4, M7.S.3,
+  M7.S.4), because it grows those vertical wires along their own length. Our deck
+  `signoff/decks/tip_to_tip.drc` measures the four rules across the track, and sign-off's drc runs it on the
+  whole GDS (item `own/tip_to_tip`, tool row in `signoff/pending`). Release 1.3.1's GDS has no such gap.
+- Sign-off counts the tip-to-tip and parallel-run rules of M4 to M7 among the classes that stock blocks break
+  and judges none of them. The deck finds them on M4 and M5 in release 1.3.1 (in run `signoff_1_3_1`'s 124
+  windows: 20 M4.S.3, 12 M4.S.4, 758 M4.S.5 and 92 M5.S.5 markers; on the whole die in run `signoff_1_3_1b`: 37,
+  17, 2,514 and 434). They are listed, not mended. The deck's
+  other rules on gaps at short edges (M1 to M3 S.3 and S.4-5, M4 to M7 S.5, M8 and M9 S.3 and S.4) were not
+  probed for a fault like the one in M5.S.3.
 - The floorplan fault script's part that should turn the first bank macro back to R0 picks the clock gate
   `gen_bank[0].u_bank.u_macro_gate.u_icg` (its name matches `*u_bank*u_macro*` too), so the floorplan check's
   `banks` item has not been seen to fail; its `pins`, `pin_widths` and `spares` items have.
@@ -116,8 +132,10 @@ at which COMMAND_BUSY falls, and AXI_ERRORS stops at 0xFFFF (interface, sections
 `make tech`, `synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final` build a stage and those before it into
 `build/`. `make handoff` writes GDS, LEF, Liberty, netlists, SPEF and SDC, and `make handoff-check` reads them back.
 `make layout-checks` runs our own checks, `make layout-faults` each on a damaged copy, and `make images` the
-pictures. `make signoff` does all of this from a clean checkout and runs the `signoff` command on
-`signoff/binner.toml` beside `make layout-checks` and `make handoff-check`. Tools use 4 threads
+pictures. `make drc-whole-die` runs the flow's rule deck on the whole final GDS and judges it against the rules
+that the last sign-off run's drc accepted in its windows. `make signoff` does all of this from a clean checkout
+and runs the `signoff` command on `signoff/binner.toml` beside `make layout-checks`, `make handoff-check` and the
+whole-die deck. Tools use 4 threads
 unless `THREADS` is given (`make place THREADS=8`), and the detailed router always uses 8. `make fingerprint`
 (part of `make signoff`) records the routed base (every instance's place and the GDS layers below M1) in
 `build/binner/base_fingerprint`, and `make fingerprint-check BASE_FINGERPRINT=<folder>` compares the build with a
@@ -142,8 +160,10 @@ add to CI the patch's strict application and the bench sign-off and reset run on
 judges what is delivered. CI runs `.ci/run` on it: the bench sign-off (lock, design, bench,
 coverage and mutants) beside `make global-place`, the early sign-off, the floorplan and scan check and a
 four-state reset run on `design.json` (both also on a damaged input, which must fail, the floorplan check twice:
-for a misplaced pin and for a pin drawn at twice its layer's minimum width), and the correlation search's
-test. All 9 steps passed in 18 min 10 s on commit 7780908, from a fresh clone with an empty `HOME`
+for a misplaced pin and for a pin drawn at twice its layer's minimum width), the two rule checks of our own on
+small layouts drawn for them (the tip-to-tip deck on tips 40 nm and 20 nm apart, and the whole-die deck on a
+240 nm M5 pin at M5's minimum width and at twice it, where the second of each must fail), and the correlation
+search's test. All 14 steps passed in 17 min 16 s on commit d68aef4, from a fresh clone with an empty `HOME`
 (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
 `+test=NAME` selects one run.
 
