@@ -25,12 +25,15 @@ GDS and databases untouched) was moved to commit b955802, and ``make signoff
 THREADS=8`` ran from 18:11 to 19:30 UTC on 2026-12-29 (1 h 18.8 min). Every
 stage was up to date by its content stamps, so make ran the fingerprint, the
 sign-off command, ``make layout-checks`` and ``make handoff-check``. At
-b955802 the whole-die step ran the deck as the flow ships it, hierarchical on
-one thread. An earlier run of it on the same GDS had reached line 186 of the
-deck's text (the ACTIVE rules) after over 36 minutes, so it was stopped, and
-the clone was moved on to the windowed script of commit d68aef4. That run's
-judgement was wrong twice (below), and the clone's ``make drc-whole-die
-THREADS=12`` was run again at commit 45d008c after sign-off had ended.
+b955802 the whole-die step started the deck as the flow ships it,
+hierarchical on one thread, beside the sign-off command. The same deck run by
+hand on that GDS had reached line 186 of the deck's text (the ACTIVE rules)
+after over 36 minutes when it ended (status 137), so the make's deck was
+stopped by its process id, the windowed script was written, and the clone
+was moved on to commit d68aef4. The make's final ``make drc-whole-die`` at
+d68aef4 was stopped too, since a run of the same script by hand had shown
+two faults in its judgement (below), and ``make drc-whole-die THREADS=12``
+was run in the clone at commit 45d008c after make had ended.
 
 - Sign-off command: **SIGNOFF PASS** for ``binner`` (29 passed; not
   applicable: lock, frozen, antenna, rebuilt, levels). drc passed 4 of 4
@@ -38,8 +41,8 @@ THREADS=12`` was run again at commit 45d008c after sign-off had ended.
   GDS held to the database, and the deck on its 124 windows (0 violations,
   34,100 markers in 18 rules that sign-off counts as a stock block's).
   faults passed 6 of 6, ``tip_gaps`` among them ("the command exited with 1
-  and printed 'FAIL  M5.S.3'"). record passed 28 of 28, so the figures are
-  those of ``signoff_1_3_1``.
+  and printed 'FAIL  M5.S.3'"). record passed 28 of 28: the main figures lie
+  within 2 % of ``signoff_1_3_1``'s, on the same layout.
 - ``make handoff-check``: HANDOFF PASS.
 - ``make layout-checks``: failed only on the correlation row of
   ``signoff/pending``, as in every release.
@@ -51,9 +54,10 @@ The own deck on release 1.3.1's whole GDS found no M5 or M7 tip closer than
 40 nm to a tip on the next track. With its limit raised, as a probe of the
 deck and not of the layout, it gives 470 markers on M5 at 60 nm and, at
 100 nm, 1,203 on M5 and 54 on M7 (same-track gaps of 40 nm and more are among
-them), so it reads the layout's tips. The technology LEF gives the router a
-corner spacing of 40 nm on M4 to M7 (``LEF58_CORNERSPACING``) and an
-end-of-line keep-out, which is why the routed block meets these rules.
+them), so it reads the layout's tips. The technology LEF gives M5 and M7 a
+convex-corner spacing of 40 nm (``LEF58_CORNERSPACING``) and an end-of-line
+keep-out, which the router keeps. M4 has the same corner spacing and still
+shows M4.S.3 markers; their cause was not looked for.
 
 On the three pairs of wires of the fault (M5, M7 and the same case on M4,
 tips 20 nm apart), the flow's deck gives markers on M4.S.3 only, and the own
@@ -62,7 +66,8 @@ deck two on M5.S.3 and two on M7.S.3; at 40 nm neither gives any.
 Whole die
 ---------
 
-First windowed run (d68aef4, 5 jobs beside the sign-off command, 48.9 min):
+First windowed run (d68aef4, by hand on the same GDS with 5 jobs, beside
+the sign-off command, 48.9 min):
 160 windows, 125,900 markers. It failed on four rules beyond sign-off's, two
 of them faults of the script. 17,245 markers came out under a blank name,
 because the deck names M1.S.2 with blanks in quotes and the items' category
