@@ -44,7 +44,8 @@ eco: $(RESULTS)/5_3_eco.odb
 # Repair, detailed route and report, each in a session of its own
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/eco.tcl \
-	  flow/lib/eco_route.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/routing.tcl $(BLOCK_DIR)/eco.tcl
+	  flow/lib/eco_route.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/routing.tcl $(BLOCK_DIR)/eco.tcl \
+	  flow/lib/gate_gaps.tcl flow/tech/asap7_gate_ends.tcl
 
 $(RESULTS)/5_3_eco_repaired.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -397,6 +397,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# One-site gaps under bare gate ends
+source $::env(FLOW_LIB)/gate_gaps.tcl
+repair_gate_gaps $::env(REPORTS)/5_3_eco_gate_gaps.rpt
+
 # Wires of changed nets
 # A net is rerouted when its pins changed or one of its cells moved or changed size.
 set changed {}
