@@ -136,9 +136,11 @@ signoff: handoff
 	signoff run signoff/binner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
 	$(MAKE) drc-whole-die > $(LOGS)/drc_whole_die.log 2>&1 || status=1; \
+	$(MAKE) gap-checks > $(LOGS)/gap_checks.log 2>&1 || status=1; \
 	cat $(LOGS)/layout_checks.log; \
 	tail -n 30 $(LOGS)/handoff_check.log; \
 	tail -n 40 $(LOGS)/drc_whole_die.log; \
+	tail -n 40 $(LOGS)/gap_checks.log; \
 	exit $$status
 
 # Each RTL unit alone, for trial synthesis while the top is written

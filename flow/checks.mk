@@ -158,6 +158,16 @@ drc-whole-die:
 	  --jobs $(THREADS) --accepted $(SIGNOFF_OUT)/drc/violations.txt --signoff-report $(SIGNOFF_OUT)/report.json \
 	  --result $(WHOLE_DIE_DIR)/result.txt
 
+# Gap rules that the flow's deck never flags, from our own decks over the whole GDS: M5 and M7 tips on
+# adjacent tracks, then the short-edge rules of M1 to M3, M6, M7, M8 and M9. Both run, whatever the first gave.
+.PHONY: gap-checks
+
+gap-checks:
+	status=0; \
+	$(PYTHON) scripts/check_tip_gaps.py $(RESULTS)/6_final.gds $(DESIGN) || status=1; \
+	$(PYTHON) scripts/check_tip_gaps.py $(RESULTS)/6_final.gds $(DESIGN) signoff/decks/short_edges.drc || status=1; \
+	exit $$status
+
 # Power of the sign-off run by group, with savings estimates for release 1.1
 .PHONY: power-breakdown
 POWER_BREAKDOWN := $(CHECKS_DIR)/power_breakdown.txt

@@ -1,20 +1,26 @@
 #!/usr/bin/env python3
-# Tip-to-tip gaps of M5 and M7 on adjacent tracks, over the whole layout
-# Run as: python3 scripts/check_tip_gaps.py [GDS] [TOP]
+# An own deck of gap rules over the whole layout: tip-to-tip gaps of M5 and M7 on adjacent tracks by default
+# Run as: python3 scripts/check_tip_gaps.py [GDS] [TOP] [DECK]
 
 import os
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
-RULES = ["M5.S.3", "M5.S.4", "M7.S.3", "M7.S.4"]
 SHOWN = 5
 
 root = Path(__file__).resolve().parent.parent
 gds = Path(sys.argv[1] if len(sys.argv) > 1 else "build/binner/6_final.gds").resolve()
 top = sys.argv[2] if len(sys.argv) > 2 else "binner"
-folder = root / "build" / "tip_gaps"
+deck = Path(sys.argv[3]).resolve() if len(sys.argv) > 3 else root / "signoff/decks/tip_to_tip.drc"
+label = "tip_gaps" if deck.stem == "tip_to_tip" else deck.stem
+RULES = re.findall(r'\.output\("([^"]+)"', deck.read_text())
+if not RULES:
+    print(f"FAIL  deck: no rule in {deck}")
+    sys.exit(1)
+folder = root / "build" / label
 folder.mkdir(parents=True, exist_ok=True)
 report = folder / f"{gds.stem}.lyrdb"
 log = folder / f"{gds.stem}.log"
@@ -25,7 +31,7 @@ if not gds.is_file():
     sys.exit(1)
 
 # KLayout puts a relative report beside the input, so every path is absolute
-command = ["klayout", "-b", "-r", str(root / "signoff/decks/tip_to_tip.drc"), "-rd", f"input={gds}",
+command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}",
            "-rd", f"top_cell={top}", "-rd", f"report={report}", "-rd", f"threads={os.environ.get('THREADS', '4')}"]
 with open(log, "w") as output:
     status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
@@ -65,5 +71,5 @@ for rule, found in markers.items():
             print(f"      {place}")
 
 total = sum(map(len, markers.values()))
-print(f"{'FAIL' if failed else 'PASS'}  tip_gaps: {len(RULES)} rules on the whole of {gds.name}, {total} markers")
+print(f"{'FAIL' if failed else 'PASS'}  {label}: {len(RULES)} rules on the whole of {gds.name}, {total} markers")
 sys.exit(1 if failed else 0)
