@@ -197,4 +197,10 @@ ba87b18  9      13 min 28 s  release 1.3.1's record, documents only
 d68aef4  14     17 min 16 s  whole-die deck by windows of 20 um; beside a make
                              signoff's sign-off command (8 threads) and the
                              windowed deck on release 1.3.1's die (5 jobs)
+721cab7  14     16 min 56 s  pending rows and run record signoff_1_3_1b
+42c2a47  18     18 min 18 s  the ECO's gate-gap repair and the short-edge deck,
+                             each with a step that passes and one that must
+                             fail; beside a make signoff's hand-off views and
+                             sign-off command (8 threads), the two gap decks
+                             (2 threads) and the windowed deck (4 jobs)
 =======  =====  ===========  ==================================================

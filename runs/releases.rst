@@ -20,9 +20,17 @@ release  commit    run                 sign-off                                 
 1.3.1    7780908   ``signoff_1_3_1``   SIGNOFF PASS, correlation miss listed; release  ``runs/signoff_1_3_1.rst``
                                        bars not run; release 1.3's function with
                                        the corner pins at M5's minimum width
+1.3.2    0c4af13   ``signoff_1_3_2``   SIGNOFF PASS, correlation and one kit-cell      ``runs/signoff_1_3_2.rst``
+                                       rule on the whole die (LIG.SDT.S.8) listed;
+                                       release bars not run; release 1.3.1's
+                                       layout with the ECO's gate-gap repair, run
+                                       from release 1.3.1's routed database
 =======  ========  ==================  ==============================================  ===========================
 
 Release 1.3.1's build was signed off again with our own rule checks in run ``signoff_1_3_1b`` (SIGNOFF PASS,
 ``runs/signoff_1_3_1b.rst``), which also ran the rule deck on the whole die.
 
-To build a release, check out its commit (``git checkout 7780908``) in a fresh clone and run ``make signoff``.
+Release 1.3.2's run is the one exception to the rule above: it restarted from the ECO stage on release
+1.3.1's build folder, since the ECO stage's inputs were the only ones that had changed.
+
+To build a release, check out its commit (``git checkout 0c4af13``) in a fresh clone and run ``make signoff``.
