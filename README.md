@@ -110,8 +110,8 @@ below, so `make layout-checks` fails and `make signoff` ends with make's error s
   `runs/signoff_1_3_2.rst`. M1 is not measured, because our reading of its
   rules flags the kit's own cells (BUFx2 among them), and the kit's rule manual is not on this machine.
 - Sign-off counts the tip-to-tip and parallel-run rules of M4 to M7 among the classes that stock blocks break
-  and judges none of them. The deck finds them on M4 and M5 (on release 1.3.1's whole die in run
-  `signoff_1_3_1b`: 37 M4.S.3, 17 M4.S.4, 2,514 M4.S.5 and 434 M5.S.5 markers). They are listed, not mended.
+  and judges none of them. The deck finds them on M4 and M5 (on release 1.3.2's whole die in run
+  `signoff_1_3_2`: 37 M4.S.3, 17 M4.S.4, 2,510 M4.S.5 and 434 M5.S.5 markers). They are listed, not mended.
 - The floorplan fault script's part that should turn the first bank macro back to R0 picks the clock gate
   `gen_bank[0].u_bank.u_macro_gate.u_icg` (its name matches `*u_bank*u_macro*` too), so the floorplan check's
   `banks` item has not been seen to fail; its `pins`, `pin_widths` and `spares` items have.
