@@ -203,4 +203,6 @@ d68aef4  14     17 min 16 s  whole-die deck by windows of 20 um; beside a make
                              fail; beside a make signoff's hand-off views and
                              sign-off command (8 threads), the two gap decks
                              (2 threads) and the windowed deck (4 jobs)
+3948d7c  18     17 min 16 s  run record signoff_1_3_2, README, pending rows;
+                             alone on the machine
 =======  =====  ===========  ==================================================
