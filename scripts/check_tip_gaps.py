@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# An own deck of gap rules over the whole layout: tip-to-tip gaps of M5 and M7 on adjacent tracks by default
+# An own deck of gap rules over the whole layout: tip-to-tip gaps of M4, M5 and M7 on adjacent tracks by default
 # Run as: python3 scripts/check_tip_gaps.py [GDS] [TOP] [DECK]
 
 import os

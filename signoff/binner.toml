@@ -80,7 +80,8 @@ names = ["ahb_trans[0]"]
 reason = "the slave decodes only bit 1, so SEQ and NONSEQ are handled alike and BUSY like IDLE"
 
 # Own rules, run by drc on the whole layout
-# The flow's deck grows M5 and M7 along their own wires for the tip-to-tip rules, so it flags no gap there.
+# The flow's deck grows M5 and M7 along their own wires for the tip-to-tip rules, so it flags no gap there, and
+# grows M4 across the track by a pitch, so it misses a gap when both outer tracks carry a wire past it.
 [decks]
 own = ["signoff/decks/tip_to_tip.drc"]
 
