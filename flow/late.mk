@@ -45,14 +45,21 @@ eco: $(RESULTS)/5_3_eco.odb
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(SDC_FILES) $(TECH)/asap7.tcl flow/lib/common.tcl $(PARASITICS) flow/lib/eco.tcl \
 	  flow/lib/eco_route.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/routing.tcl $(BLOCK_DIR)/eco.tcl \
-	  flow/lib/gate_gaps.tcl flow/tech/asap7_gate_ends.tcl
+	  flow/lib/gate_gaps.tcl flow/tech/asap7_gate_ends.tcl flow/lib/tip_gap_nets.py signoff/decks/tip_to_tip.drc flow/lib/eco_tip_rule.py
 
 $(RESULTS)/5_3_eco_repaired.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco.log flow/lib/eco.tcl
 
+# The router gets a guard rule for tip-to-tip gaps on M4 for the ECO's route only (flow/lib/eco_tip_rule.py).
+ECO_TIP_RULE = $(OPENROAD) -python -no_init -no_splash -exit flow/lib/eco_tip_rule.py
 $(RESULTS)/5_3_eco_routed.odb: $(RESULTS)/5_3_eco_repaired.odb
+	ECO_TIP_RULE=add ECO_TIP_IN=$< ECO_TIP_OUT=$(RESULTS)/5_3_eco_ruled.odb ECO_TIP_ID=$(RESULTS)/5_3_eco_rule.id \
+	  $(ECO_TIP_RULE) > $(LOGS)/5_3_eco_rule_add.log 2>&1 || { cat $(LOGS)/5_3_eco_rule_add.log; exit 1; }
 	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco_route.log flow/lib/eco_route.tcl
+	ECO_TIP_RULE=remove ECO_TIP_IN=$(RESULTS)/5_3_eco_routed_ruled.odb ECO_TIP_OUT=$@ ECO_TIP_ID=$(RESULTS)/5_3_eco_rule.id \
+	  $(ECO_TIP_RULE) > $(LOGS)/5_3_eco_rule_remove.log 2>&1 || { cat $(LOGS)/5_3_eco_rule_remove.log; exit 1; }
+	rm -f $(RESULTS)/5_3_eco_ruled.odb $(RESULTS)/5_3_eco_routed_ruled.odb
 
 $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_routed.odb
 	ECO_STEP=report $(RUN_OPENROAD) -log $(LOGS)/5_3_eco_report.log flow/lib/eco.tcl

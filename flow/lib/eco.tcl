@@ -425,6 +425,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Tip-to-tip gaps
+# The own deck measures tip-to-tip gaps on adjacent M4, M5 and M7 tracks between line ends; the router's own
+# end-of-line and corner rules pass some of them. The deck is run on the routed wires, and the nets at each
+# marker lose their wires here and are routed again, with the markers' places in the report.
+set tip_report $::env(REPORTS)/5_3_eco_tip_gaps.rpt
+set tip_def $::env(RESULTS_DIR)/5_3_eco_tips.def
+write_def $tip_def
+set repository [file dirname [file dirname $::env(FLOW_LIB)]]
+if {[catch {exec klayout -zz -r $::env(FLOW_LIB)/tip_gap_nets.py -rd in_def=$tip_def -rd top=[$block getName] \
+      -rd lyt=$tech(platform)/KLayout/asap7.lyt -rd lefs=[concat $tech(lef) $tech(cell_lefs) $tech(macro_lefs)] \
+      -rd deck=$repository/signoff/decks/tip_to_tip.drc -rd work=$::env(RESULTS_DIR)/5_3_eco_tips \
+      -rd out=$tip_report 2>@1} message]} {
+  fail "tip-to-tip gaps: $message"
+}
+file delete $tip_def
+puts [lindex [split [string trim $message] \n] end]
+set tip_nets 0
+foreach line [split [read [open $tip_report]] \n] {
+  if {[lindex $line 0] ne "net"} {
+    continue
+  }
+  set net [$block findNet [lindex $line 1]]
+  if {$net eq "NULL"} {
+    fail "tip-to-tip gaps: net [lindex $line 1] of $tip_report is not in the block"
+  }
+  if {[$net isSpecial]} {
+    puts "eco: [$net getName] keeps its wires at a tip-to-tip gap (a supply net)"
+    continue
+  }
+  dict set changed [$net getName] $net
+  incr tip_nets
+}
+puts "eco: $tip_nets nets at tip-to-tip gaps"
+
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

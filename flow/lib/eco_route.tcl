@@ -6,9 +6,10 @@ source $::env(BLOCK_DIR)/routing.tcl
 source $::env(BLOCK_DIR)/eco.tcl
 
 # The database alone is read, with no Liberty, constraints or parasitics, so that the router's peak stays at
-# the route stage's. Guides and routing layers come with the database from the repair session.
+# the route stage's. Guides and routing layers come with the database from the repair session, and the guard
+# rule for tip-to-tip gaps on M4 from flow/lib/eco_tip_rule.py, which removes it again after this session.
 set eco $::env(RESULTS_DIR)/5_3_eco
-read_db ${eco}_repaired.odb
+read_db ${eco}_ruled.odb
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
 set block [ord::get_db_block]
 
@@ -132,4 +133,4 @@ if {$placement_failed} {
   fail "check_placement: $result"
 }
 
-write_stage ${eco}_routed.odb
+write_stage ${eco}_routed_ruled.odb
