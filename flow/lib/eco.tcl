@@ -446,7 +446,11 @@ foreach line [split [read [open $tip_report]] \n] {
   if {[lindex $line 0] ne "net"} {
     continue
   }
+  # The layout names a net as written, the database with its brackets escaped
   set net [$block findNet [lindex $line 1]]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} [lindex $line 1]]]
+  }
   if {$net eq "NULL"} {
     fail "tip-to-tip gaps: net [lindex $line 1] of $tip_report is not in the block"
   }
