@@ -33,4 +33,9 @@ Release 1.3.1's build was signed off again with our own rule checks in run ``sig
 Release 1.3.2's run is the one exception to the rule above: it restarted from the ECO stage on release
 1.3.1's build folder, since the ECO stage's inputs were the only ones that had changed.
 
+Release 1.3.2's layout was built again with ``make final THREADS=8`` in a fresh clone of 3d15a84, whose flow
+files equal 0c4af13's, with an empty build folder, in run ``eco_tip_gaps`` (``runs/eco_tip_gaps.rst``): its ECO
+report gives release 1.3.2's figures, and the tip-to-tip deck, now measuring between line ends, finds 25 M4.S.3
+gaps on it, a miss listed in ``signoff/pending``.
+
 To build a release, check out its commit (``git checkout 0c4af13``) in a fresh clone and run ``make signoff``.

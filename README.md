@@ -13,8 +13,10 @@ Release 1.3.2 is commit 0c4af13, the delivered layout. It is release 1.3.1's pla
 stage's new gate-gap repair, which moved one cell by a site to clear the kit's rule GATE.S.1 (open items). Its run
 `signoff_1_3_2` restarted `make signoff THREADS=8` from the ECO stage on release 1.3.1's build folder, since no
 earlier stage's inputs had changed, and gave SIGNOFF PASS for `binner` (28 checks), HANDOFF PASS, and the deck
-on the whole die short of one kit-cell rule (`runs/signoff_1_3_2.rst`). No fresh clone of it has been built, and
-its release bars were not run. The table gives its figures, which equal release 1.3.1's (run `signoff_1_3_1`,
+on the whole die short of one kit-cell rule (`runs/signoff_1_3_2.rst`). That sign-off ran our tip-to-tip deck as
+it then was; the deck now measures between line ends and finds 25 M4.S.3 gaps on release 1.3.2, a miss (open
+items). Its layout was built again from a fresh clone of 3d15a84, whose flow files equal 0c4af13's, with the same
+figures (run `eco_tip_gaps`); its release bars were not run. The table gives its figures, which equal release 1.3.1's (run `signoff_1_3_1`,
 one `make signoff THREADS=8` in a fresh clone of 7780908, 3 h 56.0 min, `runs/signoff_1_3_1.rst`).
 
 Release 1.3 is commit 2310ae5, whose run `signoff_1_3` in a fresh clone also passed the release bars (29), with
@@ -39,7 +41,7 @@ Releases 1.3.1 and 1.3.2 keep its RTL. Every release is listed by commit and run
 | outline, frozen | 1.6 : 1 at 53 % utilization | die 301.374 x 190.350 um, core aspect 1.597, 52.92 % at the floorplan (56.7 % after the ECO) |
 | static IR drop | at most 2.5 % per rail | 1.40 % on VDD, 1.49 % on VSS (sign-off ir check) |
 | SLVT cells | at most 32 % of instances | 5.3 % |
-| DRC and LVS | no error class beyond a stock block's | sign-off's drc and lvs passed, drc on 124 of the die's 620 windows of 10 um; on every window of the die the deck finds 4 LIG.SDT.S.8 markers inside the kit's DFFASRHQNx1, a class that sign-off accepts as a stock block's but did not meet in its windows, and no GATE.S.1 marker; no M5 or M7 tip-to-tip gap; our short-edge deck finds 918 M3.S.2, 38 M6.S.5 and 18 M7.S.5 markers (open items) |
+| DRC and LVS | no error class beyond a stock block's | sign-off's drc and lvs passed, drc on 124 of the die's 620 windows of 10 um; on every window of the die the deck finds 4 LIG.SDT.S.8 markers inside the kit's DFFASRHQNx1, a class that sign-off accepts as a stock block's but did not meet in its windows, and no GATE.S.1 marker; our tip-to-tip deck, measuring between line ends, finds 25 M4.S.3 gaps and none on M5 or M7 (run `eco_tip_gaps`, a miss); our short-edge deck finds 918 M3.S.2, 38 M6.S.5 and 18 M7.S.5 markers (open items) |
 | router markers | none | 0 after the detailed route and after the ECO, routing check passed |
 | data slew and load | Liberty's and the SDC's (320 ps) | met at every corner (sign-off electrical check) |
 | pre-route RC, nets over 50 um | median within 10 %, 90th percentile within 20 % | R 0.2 % and 0.7 %, C 8.4 % and 22.6 % (C missed) |
@@ -96,11 +98,24 @@ below, so `make layout-checks` fails and `make signoff` ends with make's error s
   two BUFx2 whose gates reach 0.5 nm further than the filler's and no cell stood in the row beyond. The ECO
   stage now closes such gaps by moving one cell a site (`flow/lib/gate_gaps.tcl`, `doc/images/gate_gap_1_3_1.png`
   and `doc/images/gate_gap_1_3_2.png`), and release 1.3.2 has no GATE.S.1 marker.
+- Release 1.3.2 misses M4.S.3, the tip-to-tip rule on adjacent M4 tracks, at 25 places (run `eco_tip_gaps`,
+  `runs/eco_tip_gaps.rst`, which lists them; row `tip_gaps_1_3_2` in `signoff/pending`). Each lies between an M4
+  pad of a supply via stack, which sits on a standard-cell rail and so off the M4 routing grid, and a signal
+  net's tip 42 nm beside it and 1 to 37 nm past the pad's end; the router's corner rule flags corners only when
+  they are under 40 nm apart both ways. The first is at (77.316, 31.083) um (net `_017360_`, 1 nm), the last at
+  (39.955, 175.803) um (net `_069148_`, 3 nm). Release 1.3.2 has no M4.S.4, M5 or M7 tip-to-tip gap.
+  The ECO stage now reroutes the nets at such gaps with a guard rule on M4 for its router (commit 7477d2a); the
+  route stage does not carry the rule, so the ECO stage repairs what the route leaves. Its
+  layout, made from the ECO stage on the rebuilt release 1.3.2 build, has no tip-to-tip marker and the same
+  timing and cell figures, but it has not been through the sign-off command, the hand-off check or the
+  whole-die deck, so it is not a release; release 1.3.2 (0c4af13) stays the last finished layout.
 - The flow's deck flags no tip-to-tip gap of M5 or M7 wires on adjacent tracks (M5.S.3, M5.S.4, M7.S.3,
-  M7.S.4), because it grows those vertical wires along their own length. Our deck
-  `signoff/decks/tip_to_tip.drc` measures the four rules across the track, sign-off's drc runs it on the whole
-  GDS (item `own/tip_to_tip`, tool row in `signoff/pending`), and so does `make gap-checks`, which fails on any
-  marker. Release 1.3.2's GDS has no such gap.
+  M7.S.4), because it grows those vertical wires along their own length, and it grows M4 across the track by a
+  pitch, so that a wire on each outer track hides a gap. Our deck `signoff/decks/tip_to_tip.drc` measures the
+  six rules of M4, M5 and M7 between line ends, each widened by one wire width so that it reaches the adjacent
+  track and not the one beyond; sign-off's drc runs it on the whole GDS (item `own/tip_to_tip`, tool row in
+  `signoff/pending`), and so does `make gap-checks`, which fails on any marker. Ends level with each other are
+  not taken as a gap.
 - The flow's deck codes more gap rules so that they flag nothing: M1 to M3 S.2, S.3 and S.4-5, M6 and M7 S.5 and
   M8 and M9 S.2 (tool row `short_edges`). `signoff/decks/short_edges.drc` reads them afresh for M2, M3 and M6 to
   M9, and `make gap-checks` runs it on the whole GDS. On release 1.3.2 it finds 918 M3.S.2, 38 M6.S.5 and 18
@@ -110,8 +125,9 @@ below, so `make layout-checks` fails and `make signoff` ends with make's error s
   `runs/signoff_1_3_2.rst`. M1 is not measured, because our reading of its
   rules flags the kit's own cells (BUFx2 among them), and the kit's rule manual is not on this machine.
 - Sign-off counts the tip-to-tip and parallel-run rules of M4 to M7 among the classes that stock blocks break
-  and judges none of them. The deck finds them on M4 and M5 (on release 1.3.2's whole die in run
-  `signoff_1_3_2`: 37 M4.S.3, 17 M4.S.4, 2,510 M4.S.5 and 434 M5.S.5 markers). They are listed, not mended.
+  and judges none of them. On release 1.3.2's whole die the flow's deck finds 2,510 M4.S.5 and 434 M5.S.5
+  markers (run `signoff_1_3_2`), listed, not mended; its 37 M4.S.3 and 17 M4.S.4 edge markers lie at the 25
+  gaps above, which our deck counts (run `eco_tip_gaps`).
 - The floorplan fault script's part that should turn the first bank macro back to R0 picks the clock gate
   `gen_bank[0].u_bank.u_macro_gate.u_icg` (its name matches `*u_bank*u_macro*` too), so the floorplan check's
   `banks` item has not been seen to fail; its `pins`, `pin_widths` and `spares` items have.
@@ -177,7 +193,8 @@ coverage and mutants) beside `make global-place`, the early sign-off, the floorp
 four-state reset run on `design.json` (both also on a damaged input, which must fail, the floorplan check twice:
 for a misplaced pin and for a pin drawn at twice its layer's minimum width), the ECO's gate-gap repair on a one-row
 block (it must close a one-site gap between two BUFx2, and fail when both cells are fixed), the three rule checks
-of our own on small layouts drawn for them (the tip-to-tip deck on tips 40 nm and 20 nm apart, the short-edge
+of our own on small layouts drawn for them (the tip-to-tip deck on tips 40 nm and 20 nm apart, alone and, on M4 and M5, with a wire on each outer
+track, the short-edge
 deck with every gap at its rule's value and at 20 to 30 nm, and the whole-die deck on a 240 nm M5 pin at M5's
 minimum width and at twice it, where the second of each must fail), and the correlation search's test. All 18
 steps passed in 18 min 18 s on commit 42c2a47, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
