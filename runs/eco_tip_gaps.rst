@@ -134,6 +134,19 @@ changed (18:48 to 19:31 UTC, 43 min):
   At 43 nm the same deck finds nothing on M4 either (the 4 on-grid places of
   release 1.3.2 were moved as well) and 27 M5 tips 40 to 42 nm apart, which the
   rule allows.
+- At 13 of the 25 places the router cleared the gap by moving the signal tip
+  2 nm, so that it now overlaps the pad's end by 1 nm: no gap, but a parallel
+  run of 1 nm at a 42 nm side gap, as at (77.315, 31.116) um. The kit's S.5
+  rule asks for a parallel run of at least 44 nm on adjacent tracks; the
+  flow's deck measures it only within 25 nm and our decks not at all, so under
+  the reading of "adjacent" that our tip-to-tip deck uses (sides under 48 nm
+  apart) these 13 places would miss M4.S.5. Found by a probe of the trial's
+  M4 shapes at the 25 places; not mended, and the guard rule does not prevent
+  it (the router's corner rule looks only at corners that face away from each
+  other). The other 12 places were routed away from the pads.
+- ``doc/images/tip_gap_1_3_2.png`` and ``doc/images/tip_gap_eco_trial.png``
+  show M4, V4 and M5 at the first place, on release 1.3.2 and on the trial
+  (``scripts/zoom_picture.py GDS PNG 76.9 30.85 77.75 31.35 40/0,50/0,39/0``).
 - The short-edge deck on its GDS: 916 M3.S.2, 38 M6.S.5 and 18 M7.S.5 markers
   (918, 38 and 18 on release 1.3.2), not mended.
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Picture of a small area of a GDS: gates, M1, cell outlines and rows only
-# Run as: $PYTHON_EXE scripts/zoom_picture.py GDS OUT_PNG LEFT BOTTOM RIGHT TOP (um)
+# Picture of a small area of a GDS: gates, M1, cell outlines and rows, or the layers given
+# Run as: $PYTHON_EXE scripts/zoom_picture.py GDS OUT_PNG LEFT BOTTOM RIGHT TOP (um) [LAYER/DATATYPE,...]
 
 import sys
 
@@ -11,6 +11,8 @@ SHOWN = [(7, 0), (19, 0), (100, 0), (235, 0)]
 
 gds, out = sys.argv[1], sys.argv[2]
 left, bottom, right, top = map(float, sys.argv[3:7])
+if len(sys.argv) > 7:
+    SHOWN = [tuple(int(part) for part in layer.split("/")) for layer in sys.argv[7].split(",")]
 
 view = lay.LayoutView()
 view.load_layout(gds, True)

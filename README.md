@@ -108,7 +108,10 @@ below, so `make layout-checks` fails and `make signoff` ends with make's error s
   route stage does not carry the rule, so the ECO stage repairs what the route leaves. Its
   layout, made from the ECO stage on the rebuilt release 1.3.2 build, has no tip-to-tip marker and the same
   timing and cell figures, but it has not been through the sign-off command, the hand-off check or the
-  whole-die deck, so it is not a release; release 1.3.2 (0c4af13) stays the last finished layout.
+  whole-die deck, so it is not a release; release 1.3.2 (0c4af13) stays the last finished layout. At 13 of the
+  25 places its router cleared the gap by letting the tip overlap the pad's end by 1 nm, a parallel run of 1 nm
+  at a 42 nm side gap, which M4.S.5 (44 nm) would flag under the same reading of adjacent tracks; no deck of ours
+  measures S.5, and this is not mended (`doc/images/tip_gap_1_3_2.png`, `doc/images/tip_gap_eco_trial.png`).
 - The flow's deck flags no tip-to-tip gap of M5 or M7 wires on adjacent tracks (M5.S.3, M5.S.4, M7.S.3,
   M7.S.4), because it grows those vertical wires along their own length, and it grows M4 across the track by a
   pitch, so that a wire on each outer track hides a gap. Our deck `signoff/decks/tip_to_tip.drc` measures the
