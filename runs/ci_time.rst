@@ -205,4 +205,8 @@ d68aef4  14     17 min 16 s  whole-die deck by windows of 20 um; beside a make
                              (2 threads) and the windowed deck (4 jobs)
 3948d7c  18     17 min 16 s  run record signoff_1_3_2, README, pending rows;
                              alone on the machine
+7477d2a  20     17 min 15 s  the tip-to-tip deck between line ends, with two
+                             steps on flanked M4 and M5 pairs that must fail;
+                             beside a partial sign-off (drc, routing, lvs, 8
+                             threads) of the ECO trial
 =======  =====  ===========  ==================================================

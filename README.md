@@ -199,8 +199,8 @@ block (it must close a one-site gap between two BUFx2, and fail when both cells 
 of our own on small layouts drawn for them (the tip-to-tip deck on tips 40 nm and 20 nm apart, alone and, on M4 and M5, with a wire on each outer
 track, the short-edge
 deck with every gap at its rule's value and at 20 to 30 nm, and the whole-die deck on a 240 nm M5 pin at M5's
-minimum width and at twice it, where the second of each must fail), and the correlation search's test. All 18
-steps passed in 18 min 18 s on commit 42c2a47, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
+minimum width and at twice it, where the second of each must fail), and the correlation search's test. All 20
+steps passed in 17 min 15 s on commit 7477d2a, from a fresh clone with an empty `HOME` (`runs/ci_time.rst`). The bench alone is `signoff run signoff/binner.toml --only lock,design,bench`, and
 `+test=NAME` selects one run.
 
 ## Tools
