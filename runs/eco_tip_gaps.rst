@@ -150,6 +150,11 @@ changed (18:48 to 19:31 UTC, 43 min):
 - The short-edge deck on its GDS: 916 M3.S.2, 38 M6.S.5 and 18 M7.S.5 markers
   (918, 38 and 18 on release 1.3.2), not mended.
 
+- ``signoff run signoff/binner.toml --only drc,routing,lvs -j 8`` on it
+  (19:33 to 19:53 UTC): SIGNOFF PARTIAL with drc (4 of 4 items: the flow's
+  deck on 124 of 620 windows and our tip-to-tip deck on the whole GDS), routing
+  and lvs (7 of 7) passed.
+
 Not run on the trial layout: the sign-off command as a whole, the hand-off
 views and their check, ``make layout-checks``, the flow's deck on every
 window (``make drc-whole-die``), and a build from a fresh clone. It is not a

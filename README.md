@@ -107,8 +107,8 @@ below, so `make layout-checks` fails and `make signoff` ends with make's error s
   The ECO stage now reroutes the nets at such gaps with a guard rule on M4 for its router (commit 7477d2a); the
   route stage does not carry the rule, so the ECO stage repairs what the route leaves. Its
   layout, made from the ECO stage on the rebuilt release 1.3.2 build, has no tip-to-tip marker and the same
-  timing and cell figures, but it has not been through the sign-off command, the hand-off check or the
-  whole-die deck, so it is not a release; release 1.3.2 (0c4af13) stays the last finished layout. At 13 of the
+  timing and cell figures, and sign-off's drc, routing and lvs checks passed on it, but it has not been through
+  the whole sign-off command, the hand-off check or the whole-die deck, so it is not a release; release 1.3.2 (0c4af13) stays the last finished layout. At 13 of the
   25 places its router cleared the gap by letting the tip overlap the pad's end by 1 nm, a parallel run of 1 nm
   at a 42 nm side gap, which M4.S.5 (44 nm) would flag under the same reading of adjacent tracks; no deck of ours
   measures S.5, and this is not mended (`doc/images/tip_gap_1_3_2.png`, `doc/images/tip_gap_eco_trial.png`).
